@@ -1,0 +1,399 @@
+==================
+ofdmrx interface
+==================
+
+The block has a subcarrier input on its west edge, the LLR output and the map
+port on its east edge, an AHB-Lite slave on its north edge and the scan
+ports on its south edge. All data ports are registered at the pins. A value
+"presented in cycle c" is stable through core clock cycle c and sampled at
+its end.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 80 ns
+   * - ``sc_valid``
+     - in
+     - 1
+     - core
+     - a subcarrier is presented
+   * - ``sc_sos``
+     - in
+     - 1
+     - core
+     - with sc_valid: subcarrier 0 of a symbol
+   * - ``sc_pilot``
+     - in
+     - 1
+     - core
+     - with sc_sos: the symbol carries scattered pilots
+   * - ``sc_ant0_i``, ``sc_ant0_q``, ``sc_ant1_i``, ``sc_ant1_q``
+     - in
+     - 12 each
+     - core
+     - received sample of each antenna, two's complement
+   * - ``llr_valid``
+     - out
+     - 1
+     - core
+     - an LLR beat is presented
+   * - ``llr_sos``
+     - out
+     - 1
+     - core
+     - first beat of a burst (subcarrier 0)
+   * - ``llr_symbol``
+     - out
+     - 8
+     - core
+     - symbol number of the burst
+   * - ``llr_count``
+     - out
+     - 4
+     - core
+     - number of LLRs of the subcarrier, 0 to 8
+   * - ``llr_data``
+     - out
+     - 40
+     - core
+     - LLR slot i in bits 5i+4 .. 5i
+   * - ``map_valid``
+     - in
+     - 1
+     - core
+     - a map beat is presented
+   * - ``map_first``
+     - in
+     - 1
+     - core
+     - with map_valid: the header beat of a map
+   * - ``map_last``
+     - in
+     - 1
+     - core
+     - with map_valid: the last beat of a map
+   * - ``map_data``
+     - in
+     - 32
+     - core
+     - beat payload
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low, at least 80 ns
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - fabric
+     - any enabled status flag is set
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable, test mode (0 in operation)
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - 9 each
+     -
+     - scan chains, eight core and one fabric (chain 8)
+
+``llr_sos``, ``llr_symbol``, ``llr_count`` and ``llr_data`` are zero while
+``llr_valid`` is low. The input has no backpressure and the map port has no
+ready: every beat presented is taken or dropped by the rules below.
+
+.. list-table:: Pin timing (from the mean clock arrival at the pin registers)
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - edge
+   * - ``sc_*``
+     - input delay 3.9 ns
+     - west
+   * - ``llr_*``
+     - output delay 3.5 ns
+     - east
+   * - ``map_*``
+     - input delay 4.3 ns
+     - east
+   * - ``ahb_*``, ``irq``
+     - input and output delay 11 ns
+     - north
+   * - ``scan_*``
+     - set for shift at 25 MHz
+     - south
+
+Inputs are driven by an sg13g2_buf_4 and outputs see 10 fF.
+
+
+Subcarrier input and LLR output
+===============================
+
+A subcarrier is taken in each cycle in which ``sc_valid`` is high. If
+``sc_sos`` of symbol n is presented in cycle c, the symbol's 800 LLR beats are
+presented in cycles c + LLR_DELAY to c + LLR_DELAY + 799, with ``llr_sos`` in
+the first, whatever the input rate and the map. A burst is dropped, and
+nothing is presented for it, when it would start less than 800 cycles after
+the previous burst.
+
+Example: with LLR_DELAY = 2,800 and symbols back to back from cycle 100,
+symbol 0 leaves in cycles 2,900 to 3,699 and symbol 1 in 3,700 to 4,499.
+
+
+Map port
+========
+
+A map is eight beats. The first carries ``map_first`` and the last
+``map_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - map_data
+   * - 0
+     - [7:0] symbol number the map applies from; [31:8] ignored
+   * - 1 to 6
+     - groups 8(b-1) to 8(b-1)+7, group g in bits 4(g mod 8)+3 .. 4(g mod 8)
+   * - 7
+     - groups 48 and 49 in [7:0]; [31:8] ignored
+
+A group code is the bit count of its 16 subcarriers: 0 off, 1 BPSK, 2 QPSK,
+up to 8 for 256-QAM. Beats may have gaps between them.
+
+A map is taken in this order of checks, and a map that fails one is dropped,
+sets the flag of the first failed check and counts once:
+
+#. malformed (MAP_MALFORMED): ``map_first`` on beats 1 to 7, ``map_last``
+   before beat 7 or missing on beat 7, or a code above 8. A ``map_first`` in
+   the middle of a map drops the partial map and starts a new one. After any
+   other malformed beat, beats are discarded until the next ``map_first``.
+   A beat outside a map also sets this flag.
+#. late or stale (MAP_LATE): its number is behind the next symbol to demap,
+   that is, (number - next) mod 256 >= 128.
+#. early (MAP_EARLY): 16 <= (number - next) mod 256 < 128.
+#. out of order (MAP_ORDER): its number is not after the newest pending map's.
+#. full (MAP_FULL): four maps are pending.
+
+Otherwise it is appended to the pending maps. "Next" is the number of the
+symbol after the last burst, or the symbol-number register before the first
+burst after reset.
+
+Deadline
+  A map applies to symbol s if its ``map_last`` beat is presented in cycle
+  c_s + LLR_DELAY - 8 or earlier, where c_s is the cycle of s's ``sc_sos``.
+  One cycle later it is late.
+
+Swap
+  When the burst of symbol s starts, every pending map whose number is s or
+  behind s is removed in order, and the last of them becomes the active map
+  from subcarrier 0 of s. A map that names a symbol whose burst was dropped
+  therefore applies from the next burst. The active map stays until the next
+  swap. Core reset sets it to all groups off.
+
+After a core reset, beats are discarded until the next ``map_first``, and
+that map is taken.
+
+
+Registers
+=========
+
+The registers are 32-bit words at byte offsets of ``ahb_haddr``. Only word
+accesses (``ahb_hsize`` = 2) are supported; other sizes get an ERROR
+response. Unmapped offsets read zero and ignore writes. Every access waits
+for the core handshake, so a transfer takes a few fabric cycles with
+``ahb_hreadyout`` low. While the core is in reset every access gets ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4F46_4452
+     - block identifier
+   * - 0x004
+     - PILOT
+     - RW, static
+     - 0x007F_F30C
+     - [3:0] spacing D (2 to 12); [7:4] offset (below D); [11:8] step (below
+       D); [22:12] PRBS seed (not zero)
+   * - 0x010 + 4i, i = 0 to 7
+     - CP_POS i
+     - RW, static
+     - positions 25 + 50(2i) and 25 + 50(2i+1)
+     - [9:0] continuous pilot 2i; [25:16] continuous pilot 2i + 1
+   * - 0x030
+     - EST
+     - RW, static
+     - 2
+     - [2:0] smoothing alpha
+   * - 0x034
+     - MRC
+     - RW, static
+     - 10
+     - [4:0] combiner shift
+   * - 0x038
+     - LOOP
+     - RW, static
+     - 0x0000_0502
+     - [2:0] kp; [11:8] ki
+   * - 0x03C
+     - DELAY
+     - RW, live
+     - 2,800
+     - [12:0] LLR_DELAY, taken at each start marker
+   * - 0x040
+     - THRESH
+     - RW, static
+     - 0x1020_4080
+     - threshold scale ts_m in [8m - 1 : 8m - 8] for m = 1 to 4 bits per axis
+   * - 0x044
+     - LLR
+     - RW, static
+     - 4
+     - [3:0] LLR shift
+   * - 0x048
+     - SYMNUM
+     - RW, static
+     - 0
+     - [7:0] number of the next symbol, and the next symbol to demap
+   * - 0x04C
+     - STATUS
+     - RW1C, live
+     - 0
+     - sticky flags, below
+   * - 0x050
+     - IRQ_EN
+     - RW, live
+     - 0
+     - [11:0] interrupt enable per status flag
+   * - 0x054
+     - SATCOUNT
+     - RO, write clears
+     - 0
+     - [15:0] saturated subcarriers, saturating count
+   * - 0x058
+     - DROPS
+     - RO, write clears
+     - 0
+     - [7:0] short symbols; [15:8] dropped bursts; [23:16] dropped maps;
+       each a saturating count
+   * - 0x05C
+     - PHASE
+     - RO
+     - 0
+     - [15:0] theta; [31:16] omega, after the latest loop update
+   * - 0x060
+     - STATE
+     - RO
+     - 0
+     - [0] antenna 0 estimate valid; [1] antenna 1 estimate valid
+   * - 0x400 + 32r + 4i
+     - COEF r, i
+     - RW, static
+     - 0
+     - [11:0] coefficient of tap i (below N) in row r (below 12N + 11)
+
+.. list-table:: STATUS flags
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - SHORT
+     - a start marker ends a symbol before subcarrier 799
+   * - 1
+     - LONG
+     - a subcarrier after 799 is dropped
+   * - 2
+     - UNFRAMED
+     - a subcarrier before the first start marker is dropped
+   * - 3
+     - MAP_LATE
+     - a map is late or stale
+   * - 4
+     - MAP_EARLY
+     - a map is too early
+   * - 5
+     - MAP_MALFORMED
+     - a map or beat is malformed
+   * - 6
+     - MAP_FULL
+     - a map finds four pending
+   * - 7
+     - MAP_ORDER
+     - a map is out of order
+   * - 8
+     - BURST_DROP
+     - a burst is dropped
+   * - 9
+     - START_FULL
+     - a symbol finds the start-time FIFO full
+   * - 10
+     - OVERRUN
+     - a read follows the rewrite of its word pair
+   * - 11
+     - SATURATION
+     - the combiner clamps a value
+
+Static registers may be written only while no symbol is in the block (no
+input for LLR_DELAY + 100 cycles). Live registers may be written at any time.
+A counter or flag that is written in the same cycle as the core sets or
+increments it keeps the new event: a flag being set stays set, and a counter
+being cleared reads 1 if it counts in that cycle.
+
+Outcomes where requests meet
+  * AHB write against a status update: the set wins, as above.
+  * A map completing in the cycle of its deadline is taken for that symbol;
+    one cycle later it is late.
+  * A buffer read and write on one macro in one cycle: the write waits one
+    cycle; the read is never delayed, and the result at the pins is the same.
+  * A reset during a transfer between clocks: a core reset ends the AHB
+    access with ERROR, and the registers then hold their reset values, so a
+    write is never made after the reset; a fabric reset lets the core complete
+    a write it has already seen, whole, or not start it at all.
+  * Two pending maps for one symbol cannot exist (the second is out of
+    order).

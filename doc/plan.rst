@@ -1,0 +1,441 @@
+=====================
+ofdmrx specification
+=====================
+
+The ofdmrx block is the back end of a dual-antenna OFDM receiver with
+adaptive bit loading. Every core clock cycle it can take one subcarrier from
+each of two antennas. It estimates the channel of each antenna from scattered
+pilots, combines the antennas by maximum-ratio combining, holds the combined
+symbols until the header decoder has sent their bit-loading map, removes the
+common phase error and turns every data subcarrier into up to eight 5-bit
+LLRs. LLRs leave at a fixed, register-set delay after their symbol's start
+marker, whatever the map.
+
+The block is one flat level with eight SRAM macros, built for IHP SG13G2 and
+closed at 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C). The same RTL
+is synthesized for sky130 as the reference, with its own memory and clock-gate
+wrappers. Ports, registers and the map format are in the interface document;
+this document gives the function, the arithmetic, the latency rules, the
+clocks and resets, and the floorplan.
+
+The sizing parameter ``NUM_TAPS`` (package ``ofdmrx_pkg``) sets the number of
+interpolation taps per coefficient row. It is 3 and may lie between 2 and 5.
+Throughput does not depend on it. Below it is written N.
+
+
+Symbols and pilots
+==================
+
+A symbol has 800 used subcarriers, numbered k = 0 to 799 in arrival order.
+One subcarrier arrives in each cycle in which ``sc_valid`` is high, so
+symbols may come back to back (800 cycles each, 115 M subcarriers/s) or with
+any pattern of gaps (the 80 MHz carrier gives 85.3 M/s, about 1,078 cycles
+per symbol). ``sc_sos`` with ``sc_valid`` marks subcarrier 0, and
+``sc_pilot`` in that cycle says that the symbol carries scattered pilots (a
+pilot symbol). Both are ignored while ``sc_valid`` is low.
+
+Scattered pilots
+  In a pilot symbol the scattered pilots are the subcarriers k with
+  k mod D = o, where D is the spacing (2 to 12) and o the offset of this pilot
+  symbol. The offset starts at the register value and, after each complete
+  pilot symbol, becomes (o + step) mod D. Writing the pilot register reloads
+  it. The pilots of a symbol are numbered j = 0 to M - 1 at positions
+  p_j = o + j D, where p_(M-1) is the last position not above 799.
+
+Continuous pilots
+  Every symbol has 16 continuous pilots at register positions. They serve the
+  phase tracker only.
+
+Reference signs
+  An 11-bit register r is loaded with the seed at each start marker. For each
+  subcarrier, in order, the reference bit is r[10] and then
+  r becomes {r[9:0], r[10] xor r[8]}. The reference sign s_k is +1 for bit 0
+  and -1 for bit 1. Scattered and continuous pilots take the sign of their
+  position.
+
+Framing faults
+  A start marker that arrives before subcarrier 799 of the current symbol ends
+  that symbol short. The short symbol is dropped: it gets no symbol number,
+  no buffer slot, no phase-loop update and no output, and its subcarriers that
+  are still in the delay line are discarded. If it was a pilot symbol, the
+  estimates it has already written cannot be trusted, so the estimate valid
+  flags are cleared (see below). Subcarriers after 799 and before the first
+  start marker after reset are dropped. Each case sets its sticky status flag
+  and the short case also counts.
+
+Symbol numbers
+  Complete symbols are numbered modulo 256 in arrival order, starting from
+  the symbol-number register (0 after reset). A short symbol's number is
+  given to the next symbol. The buffer slot of symbol n is n mod 4.
+
+
+Arithmetic
+==========
+
+All values are two's complement integers in LSB units. ``rnd(x, n)`` is
+``(x + 2^(n-1)) >> n`` for n > 0 and x for n = 0, with ``>>`` an arithmetic
+shift (floor). ``sat(x, b)`` clamps x to the b-bit signed range and
+``usat(x, b)`` to 0 .. 2^b - 1. A phase is an unsigned 16-bit number, 2^16
+being one turn, and arithmetic on phases wraps modulo 2^16. ``s16(x)`` is x
+modulo 2^16 read as a signed number.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - note
+   * - received Y (per antenna, I and Q)
+     - s12
+     - input pins
+   * - least-squares pilot L = s_k Y
+     - s13
+     - no saturation
+   * - phasor c, s (cos and sin)
+     - s12
+     - 1.0 = 1024
+   * - rotated pilot R
+     - s13
+     - at most 2,897 in magnitude
+   * - coefficient
+     - s12
+     - 1.0 = 1024
+   * - channel estimate H
+     - s16
+     - stored as {Q, I}, 32 bits
+   * - combined symbol z
+     - s12
+     - buffered
+   * - channel gain g
+     - u8
+     - buffered
+   * - derotated symbol
+     - s12
+     -
+   * - LLR
+     - s5
+     - eight per subcarrier
+
+Phase-rotated least squares
+  For a scattered pilot, L = s_k Y for each antenna, and R is L turned back
+  by the predicted common phase of the symbol. With (c, s) the predicted
+  phasor of the symbol (see phase tracker),
+
+  | R_I = rnd(L_I c + L_Q s, 10)
+  | R_Q = rnd(L_Q c - L_I s, 10)
+
+Interpolation
+  Subcarrier k of a pilot symbol uses a window of N consecutive pilots of its
+  own symbol. With j0 = floor((k - o) / D), which is -1 for k below o,
+
+  | j_s = j0 - floor((N - 1) / 2), then clamped to 0 .. M - N
+  | t = k - p_(j_s), the position of k in its window, from -11 to 12N - 1
+  | row = t + 11, from 0 to 12N + 10 (12N + 11 rows)
+  | H_int = sat(rnd(sum over i = 0 .. N-1 of coef[row][i] R_(j_s + i), 10), 16)
+
+  for I and Q alike. Rows inside the unclamped range are the D phases of the
+  polyphase filter. The others are the edge sets, used only where the window
+  is clamped at either band edge. The table is written over AHB for the
+  spacing in use, and the model fills it with Lagrange weights for tests.
+
+Time smoothing
+  In a pilot symbol each antenna's estimate becomes
+
+  | H_new = H_old + rnd(H_int - H_old, alpha)   (alpha 0 to 7)
+
+  for I and Q, where H_old is the stored estimate of subcarrier k. If the
+  antenna's valid flag was clear when subcarrier 0 of the symbol left the
+  delay line, H_new = H_int and H_old is not used. H_new is written back. In
+  a data symbol the stored estimate is read and used unchanged.
+
+Estimate valid flags
+  One per antenna, cleared by core reset. A flag is set when subcarrier 799
+  of a complete pilot symbol leaves the delay line, and cleared when a pilot
+  symbol is cut short. Whether a symbol blends and whether its H is used are
+  decided from the flags when its subcarrier 0 leaves the delay line. The
+  two flags always agree in this design but are kept with their estimators.
+
+Combiner
+  H is H_new in a pilot symbol, the stored estimate in a data symbol whose
+  flag was set at its subcarrier 0, and zero otherwise. With the combiner
+  shift sh (0 to 31),
+
+  | zr_I = sum over antennas of (H_I Y_I + H_Q Y_Q)
+  | zr_Q = sum over antennas of (H_I Y_Q - H_Q Y_I)
+  | gr = sum over antennas of (H_I^2 + H_Q^2)
+  | z_I = sat(rnd(zr_I, sh), 12), z_Q = sat(rnd(zr_Q, sh), 12)
+  | g = usat(rnd(gr, sh + 3), 8)
+
+  Since zr = gr Y/H, z and g saturate at the same gain when the data point
+  lies at the pilot's amplitude on each axis (2,047 / 2^sh against
+  255 x 2^3 / 2^sh). With the usual pilot boost of 4/3 the outer points of
+  every constellation lie inside that, so the symbol never saturates before
+  the gain. A subcarrier with any of the three values clamped counts once in
+  the saturation counter.
+
+Phase tracker
+  The correlation of a symbol is taken over its 16 continuous pilots,
+  C_I = sum s_k z_I(k), C_Q = sum s_k z_Q(k) (s17 each), on the combined
+  symbol. A vectoring CORDIC gives its angle a:
+
+  | if C_I < 0: (x, y) = (-C_I, -C_Q) and a = 32768, else (x, y) = (C_I, C_Q) and a = 0
+  | for i = 0 .. 13: if y >= 0: (x, y) = (x + (y >> i), y - (x >> i)) and a = a + A_i
+  |                  else:      (x, y) = (x - (y >> i), y + (x >> i)) and a = a - A_i
+
+  with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+  and 20-bit x and y, which never overflow. The loop state is a phase theta
+  and a frequency omega (s16), both 0 after core reset. With the gain shifts
+  kp (0 to 7) and ki (0 to 15), the update for symbol n is
+
+  | pred = theta + omega
+  | e = s16(a - pred)
+  | theta = pred + rnd(e, kp)
+  | omega = s16(omega + rnd(e, ki))
+
+  The update is made only if H was non-zero for the symbol, that is, if it is
+  a pilot symbol or the valid flags were set at its subcarrier 0. Otherwise
+  the state holds. Either way the table entry of slot n mod 4 is then written
+  with the phasors of theta and of pred2 = theta + 2 omega.
+
+Phasor of a phase
+  A rotation CORDIC: if the phase v lies in 16384 .. 49151, take
+  v - 32768 and negate both results at the end. Read v as s16, start with
+  x = 2487, y = 0, and for i = 0 .. 13 do
+  (x, y, v) = (x - (y >> i), y + (x >> i), v - A_i) if v >= 0, else
+  (x + (y >> i), y - (x >> i), v + A_i). Then c = rnd(x, 2), s = rnd(y, 2).
+  After core reset every table entry holds c = 1024 and s = 0 for both
+  phasors.
+
+Prediction for the estimators
+  At the start marker of pilot symbol n each estimator takes the pred2
+  phasor from slot (n - 2) mod 4, which is theta(n-2) + 2 omega(n-2). That
+  entry is always written in time, because symbol n - 2 ends at least one
+  symbol period before n starts and its update takes less. The stored
+  estimates therefore hold no common phase, and the loop sees the phase of
+  each symbol and not a sawtooth.
+
+Derotator
+  Symbol n is turned back by the theta phasor (c, s) of slot n mod 4:
+
+  | d_I = sat(rnd(z_I c + z_Q s, 10), 12)
+  | d_Q = sat(rnd(z_Q c - z_I s, 10), 12)
+
+Demapper
+  The active map gives each group of 16 subcarriers (group = k div 16) a bit
+  count b from 0 (off) to 8. The I axis carries mI = ceil(b/2) bits and the
+  Q axis mQ = floor(b/2), so even counts are square QAM and odd ones
+  rectangular (BPSK is b = 1 on I alone). For an axis with m bits, value y
+  (d_I or d_Q) and the threshold scale ts_m of the threshold register,
+
+  | u = rnd(g ts_m, 4)
+  | L_1 = y, and L_i = (u << (m - i + 1)) - abs(L_(i-1)) for i = 2 .. m
+  | LLR_i = sat(rnd(L_i, lsh), 5), lsh being the LLR shift (0 to 15)
+
+  These are the max-log LLRs of a Gray-coded PAM with levels at odd
+  multiples of u, a positive LLR favouring bit 0. The I-axis LLRs take
+  slots 0 to mI - 1 and the Q-axis LLRs the next mQ slots. Unused slots are
+  zero. ``llr_count`` is b. Pilot positions (the continuous pilots, and in a
+  pilot symbol the scattered pilots at the offset that symbol had) get count
+  0 and all-zero LLRs.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input
+     - ``ofdmrx_input``
+     - pin registers, subcarrier count, framing checks, symbol numbers,
+       pilot marking and reference signs
+   * - delay line
+     - ``ofdmrx_delay``
+     - FIFO of received subcarriers until their estimate can be made
+   * - channel estimator (two)
+     - ``ofdmrx_chest``
+     - rotated least squares, pilot history, interpolation, smoothing,
+       estimate read-modify-write
+   * - estimate memory (two)
+     - ``ofdmrx_est_ram``
+     - 800 x 32, one read and one write a cycle, read latency 2
+   * - combiner
+     - ``ofdmrx_mrc``
+     - z and g with saturation counting
+   * - symbol buffer
+     - ``ofdmrx_symbuf``
+     - four slots, start-time FIFO and output scheduler, overrun check
+   * - buffer memory (four)
+     - ``ofdmrx_buf_ram``
+     - 800 x 32 seen from the buffer, one write and one read a cycle
+   * - phase tracker
+     - ``ofdmrx_cpe``
+     - correlation, CORDICs, loop and the four-entry phasor table
+   * - derotator
+     - ``ofdmrx_derot``
+     - 12 x 12 complex multiply in two stages
+   * - map table
+     - ``ofdmrx_maptab``
+     - map receiver, four pending maps, active map and lookup
+   * - demapper
+     - ``ofdmrx_demap``
+     - thresholds, LLRs and the output register
+   * - control
+     - ``ofdmrx_ahb``, ``ofdmrx_cdc``, ``ofdmrx_regs``
+     - AHB-Lite slave, four-phase handshake, register file
+
+Delay line
+  Each valid subcarrier enters the FIFO with both antennas' samples and its
+  flags. The head leaves, at most one per cycle and whether or not input is
+  valid, as soon as its interpolated estimate can be made: in a data symbol
+  at once, in a pilot symbol when the last pilot of its window has arrived,
+  or when subcarrier 799 of its symbol has arrived (the upper band edge). At
+  the lower edge with offset 11 and D = 12, subcarrier 0 waits for pilot
+  12N - 1, so 12N entries are waiting, and at full rate this lag lasts for
+  the rest of the burst. The depth is 12N plus the entry and release
+  pipeline (44 entries for N = 3). Each entry is its own clock-gated row.
+
+Pilot history
+  Rotated pilots are kept in a circular history indexed by a pilot count
+  that runs on across symbols, deep enough for every pilot that can arrive
+  while a subcarrier waits (2^ceil(log2(2N + 4)) entries). Each subcarrier
+  records the count of its symbol's first pilot, so the clamped window never
+  takes a pilot of the neighbouring symbol even though the tail of one
+  symbol is released while the head of the next arrives.
+
+Memories
+  The estimate memory of each antenna is two 512 x 32 two-port macros,
+  subcarriers 0 to 399 in the first and 400 to 799 in the second. Each of
+  the four buffer slots is one 512 x 64 single-port macro holding two
+  subcarriers a word (400 words used). Its wrapper alternates reads and
+  writes, holds back a write one cycle when both fall on one cycle, and loads
+  its read register only in the cycle after a read, because the macro's
+  output also shows written data. The IHP wrappers register the read data in
+  the cycle after the access. The sky130 wrappers read after the falling edge
+  and register on the same edge, so both builds behave alike at every cycle.
+
+Read pipeline
+  The burst of a symbol starts reading its slot 8 cycles before its first
+  LLR leaves: address, macro access, wrapper register, slot multiplexer, two
+  derotation stages, demapping and the output register. The map lookup is
+  one stage of this pipeline, and the bit count travels down with the data,
+  so both subcarriers of a word pair use the same map.
+
+
+Latency and buffering
+=====================
+
+The latency is the same for every symbol. If ``sc_sos`` of symbol n is
+presented in cycle c, its burst of 800 consecutive ``llr_valid`` cycles
+starts in cycle c + LLR_DELAY, whatever the map and the input rate.
+LLR_DELAY is taken from its register at the start marker.
+
+Let P be the symbol period in cycles. The header decoder may take up to
+three symbol periods, and a map must reach the pins 8 cycles before the
+burst starts, so LLR_DELAY >= 3P + 8. The slot of symbol n is rewritten by
+symbol n + 4, whose subcarrier k cannot arrive before 4P after n's start,
+while n's subcarrier k is read at c + LLR_DELAY - 8 + k; so
+LLR_DELAY <= 4P is safe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier
+     - P (cycles)
+     - LLR_DELAY range
+   * - full rate, 115 M/s
+     - 800
+     - 2,408 to 3,200
+   * - 80 MHz carrier, 85.3 M/s
+     - 1,078
+     - 3,242 to 4,312
+
+The ranges do not overlap, so software sets LLR_DELAY for the carrier in use.
+The phase of symbol n is ready a few tens of cycles after its last subcarrier
+has been combined, long before its burst.
+
+Output scheduler
+  When a symbol completes (subcarrier 799 accepted), its start cycle and
+  LLR_DELAY go into a four-entry FIFO, which is enough for LLR_DELAY up to
+  4P. A 16-bit free-running cycle counter is compared with each head. A burst
+  due less than 800 cycles after the previous burst's start is dropped,
+  flagged and counted, and its entry is popped all the same. A symbol that
+  finds the FIFO full is dropped with a flag.
+
+Overrun
+  If a slot's word pair has already been rewritten by symbol n + 4 when
+  symbol n reads it, the overrun flag is set. The LLRs of such a burst are
+  not defined.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - uncertainty setup / hold
+   * - core
+     - ``core_clk``
+     - 8.70 ns
+     - 40 ns
+     - 0.26 / 0.05 ns
+   * - fabric
+     - ``fab_clk``
+     - 20 ns
+     - 40 ns
+     - 0.5 / 0.05 ns
+
+The clocks are asynchronous. The only crossing is the register handshake:
+the fabric side raises a request with address, write flag and data held in
+registers that are loaded only when a transfer starts and have no reset. The
+core side synchronizes the request, performs the access, holds its read data
+in a register of the same kind and raises an acknowledge. The fabric side
+synchronizes the acknowledge, ends the AHB transfer and drops the request,
+and the core side drops the acknowledge after seeing it fall. The interrupt
+and the core reset state cross through ``ofdmrx_sync`` instances.
+
+Each clock has an active-low reset, asserted asynchronously and released
+through a two-stage ``ofdmrx_reset_sync``. In test mode the synchronizers are
+bypassed so that the pins control the resets.
+
+Core reset alone
+  Clears the datapath, the delay line, the buffer state, the map table
+  (pending maps, the active map to all off, and the map receiver, which then
+  discards beats until the next ``map_first``), the estimate valid flags, the
+  phase loop and its table, and every register. Subcarriers and map beats that
+  arrive during it are dropped. The fabric side sees the reset through a
+  synchronizer, drops any request and ends an AHB access to the block with an
+  ERROR response until the core is out of reset.
+
+Fabric reset alone
+  Clears the AHB slave and the fabric half of the handshake. The core keeps
+  running with its registers unchanged. A write whose request the core had
+  already seen is completed whole. Since the payload registers have no reset,
+  the core never sees a partly cleared address or data.
+
+Minimum lengths
+  Both resets must be held low for at least 80 ns (four fabric periods).
+  For the core reset, the fabric side needs up to three fabric edges (60 ns)
+  to see it through its synchronizer and one more to drop its request, so the
+  request is low before the core leaves reset and could sample it again. For
+  the fabric reset, the core needs up to three core edges (26 ns) to see the
+  request fall and drop its acknowledge, so the fabric side finds the
+  acknowledge low when it leaves reset. Both are covered by 80 ns.
+
+Modes
+  ``func`` holds scan_en and test_mode at 0 by case analysis. ``shift`` holds
+  test_mode at 1, runs both clocks at 25 MHz and leaves scan_en free as a
+  timed input, so that its tree and the capture paths are timed. Every flop is
+  a scan flop. Chains are stitched by placement, one clock domain a chain
+  (eight core chains and one fabric chain), so no lockup latch is needed, and
+  no chain ends on a synchronizer's first stage. Clock gates are
+  ``ofdmrx_clock_gate`` instances (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1)
+  with their test enable on scan_en.
