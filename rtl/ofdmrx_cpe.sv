@@ -262,9 +262,11 @@ module ofdmrx_cpe
     logic signed [11:0] row_pred_cos;
     logic signed [11:0] row_pred_sin;
 
+    // The gate also opens during reset. A reset held low from time zero
+    // gives no edge in simulation, and the rows would then miss their 1.0.
     ofdmrx_clock_gate u_gate_row (
       .clk       (clk),
-      .enable    (state == FINISH && second && update_slot == 2'(q)),
+      .enable    (state == FINISH && second && update_slot == 2'(q) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (clk_row)
     );

@@ -310,9 +310,11 @@ module ofdmrx_maptab
   logic [CODE_BITS-1:0] active;
   logic                 clk_active;
 
+  // Open during reset too, so the map is all off even after a reset that
+  // was low from time zero and gave no edge in simulation
   ofdmrx_clock_gate u_gate_active (
     .clk       (clk),
-    .enable    (removed != 0),
+    .enable    (removed != 0 || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (clk_active)
   );
