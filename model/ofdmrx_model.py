@@ -6,7 +6,7 @@ import sys
 from collections import deque
 from pathlib import Path
 
-NUM_TAPS = 3
+NUM_TAPS = 2
 SUBCARRIERS = 800
 GROUPS = 50
 GROUP_SIZE = 16

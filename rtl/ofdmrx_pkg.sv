@@ -1,7 +1,7 @@
 package ofdmrx_pkg;
 
   // Sizing
-  localparam int NUM_TAPS = 3;
+  localparam int NUM_TAPS = 2;
   localparam int COEF_ROWS = 12 * NUM_TAPS + 11;
   localparam int COEF_ROW_BITS = $clog2(COEF_ROWS);
   localparam int DELAY_DEPTH = 12 * NUM_TAPS + 8;
