@@ -204,7 +204,10 @@ sets the flag of the first failed check and counts once:
    before beat 7 or missing on beat 7, or a code above 8. A ``map_first`` in
    the middle of a map drops the partial map and starts a new one. After any
    other malformed beat, beats are discarded until the next ``map_first``.
-   A beat outside a map also sets this flag.
+   A beat outside a map also sets this flag, and counts once as a dropped
+   map.
+   A beat with both ``map_first`` and ``map_last`` inside an open map drops
+   two maps, the open one and the one-beat map it starts, and counts twice.
 #. late or stale (MAP_LATE): its number is behind the next symbol to demap,
    that is, (number - next) mod 256 >= 128.
 #. early (MAP_EARLY): 16 <= (number - next) mod 256 < 128.
@@ -213,7 +216,8 @@ sets the flag of the first failed check and counts once:
 
 Otherwise it is appended to the pending maps. "Next" is the number of the
 symbol after the last burst, or the symbol-number register before the first
-burst after reset.
+burst after reset. Only presented bursts advance it, so a dropped burst
+leaves it where it was.
 
 Deadline
   A map applies to symbol s if its ``map_last`` beat is presented in cycle
@@ -234,11 +238,28 @@ that map is taken.
 Registers
 =========
 
-The registers are 32-bit words at byte offsets of ``ahb_haddr``. Only word
-accesses (``ahb_hsize`` = 2) are supported; other sizes get an ERROR
-response. Unmapped offsets read zero and ignore writes. Every access waits
-for the core handshake, so a transfer takes a few fabric cycles with
-``ahb_hreadyout`` low. While the core is in reset every access gets ERROR.
+The registers are 32-bit words at byte offsets of ``ahb_haddr``, decoded on
+``ahb_haddr[11:2]``. Only word accesses (``ahb_hsize`` = 2) are supported;
+other sizes get an ERROR response at once. Unmapped offsets read zero and
+ignore writes, and so do the bits outside a register's fields. A field keeps
+any value written to it, even one outside its stated range. A write to
+SATCOUNT or DROPS clears the whole register whatever the data, and a write
+to ID, PHASE or STATE is ignored.
+
+Every access waits for the core handshake, so a transfer takes a few fabric
+cycles with ``ahb_hreadyout`` low. SEQ is taken like NONSEQ, and every beat
+of a burst is a single transfer with its own wait states. ``ahb_hprot`` is
+not checked. An access while the core is in reset, or one that a core reset
+cuts, gets ERROR after one or more wait cycles.
+
+``ahb_hreadyout`` is low while the fabric reset is asserted, as seen through
+its synchronizer, and rises in the first cycle after release. A transfer
+presented as ``fab_rst_n`` rises therefore waits and is then served like any
+other. It is never dropped.
+
+Writing SYMNUM loads both the number of the next symbol and the next symbol
+to demap. Reading it returns the value last written (0 after core reset),
+not the running symbol number.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +410,8 @@ Outcomes where requests meet
   * AHB write against a status update: the set wins, as above.
   * A map completing in the cycle of its deadline is taken for that symbol;
     one cycle later it is late.
+  * A map completing one cycle after a burst's deadline is checked for
+    MAP_FULL against the pending maps that remain after that burst's swap.
   * A buffer read and write on one macro in one cycle: the write waits one
     cycle; the read is never delayed, and the result at the pins is the same.
   * A reset during a transfer between clocks: a core reset ends the AHB

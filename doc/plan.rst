@@ -59,9 +59,11 @@ Framing faults
   no buffer slot, no phase-loop update and no output, and its subcarriers that
   are still in the delay line are discarded. If it was a pilot symbol, the
   estimates it has already written cannot be trusted, so the estimate valid
-  flags are cleared (see below). Subcarriers after 799 and before the first
-  start marker after reset are dropped. Each case sets its sticky status flag
-  and the short case also counts.
+  flags are cleared (see below). Its subcarriers that left the delay line
+  before the cut are written to the estimate memory as usual. Subcarriers
+  after 799 and before the first start marker after reset are dropped. Each
+  case sets its sticky status flag, and the short case also counts, once for
+  every short symbol.
 
 Symbol numbers
   Complete symbols are numbered modulo 256 in arrival order, starting from
@@ -137,6 +139,10 @@ Interpolation
   polyphase filter. The others are the edge sets, used only where the window
   is clamped at either band edge. The table is written over AHB for the
   spacing in use, and the model fills it with Lagrange weights for tests.
+  For N >= 3 the full-order weights of the outer edge rows do not fit s12
+  (2.8 at t = -11 for D = 12 and N = 3). In those rows the model drops the
+  pilot farthest from the subcarrier until the row fits, which leaves linear
+  weights at worst. Rows that the spacing never selects are 0.
 
 Time smoothing
   In a pilot symbol each antenna's estimate becomes
@@ -146,14 +152,22 @@ Time smoothing
   for I and Q, where H_old is the stored estimate of subcarrier k. If the
   antenna's valid flag was clear when subcarrier 0 of the symbol left the
   delay line, H_new = H_int and H_old is not used. H_new is written back. In
-  a data symbol the stored estimate is read and used unchanged.
+  a data symbol the stored estimate is read and used unchanged, and the
+  estimate memory is never written.
 
 Estimate valid flags
   One per antenna, cleared by core reset. A flag is set when subcarrier 799
   of a complete pilot symbol leaves the delay line, and cleared when a pilot
   symbol is cut short. Whether a symbol blends and whether its H is used are
   decided from the flags when its subcarrier 0 leaves the delay line. The
-  two flags always agree in this design but are kept with their estimators.
+  two flags always agree in this design but are kept with their estimators,
+  and the combiner takes its decision from antenna 0's flag.
+
+  A set and a clear act in the cycle in which they happen, and in the same
+  cycle the set wins. If a pilot symbol is cut while subcarrier 799 of the
+  previous pilot symbol is still in the delay line, the flags therefore end
+  set. This is safe because the short symbol has then written nothing. The
+  model reports the case as a hazard.
 
 Combiner
   H is H_new in a pilot symbol, the stored estimate in a data symbol whose
@@ -171,7 +185,9 @@ Combiner
   255 x 2^3 / 2^sh). With the usual pilot boost of 4/3 the outer points of
   every constellation lie inside that, so the symbol never saturates before
   the gain. A subcarrier with any of the three values clamped counts once in
-  the saturation counter.
+  the saturation counter. This includes the subcarriers of a short symbol
+  that had left the delay line before the cut. Which ones those are depends
+  on the pipeline, so the tests keep clamps away from a cut.
 
 Phase tracker
   The correlation of a symbol is taken over its 16 continuous pilots,
@@ -203,8 +219,9 @@ Phasor of a phase
   x = 2487, y = 0, and for i = 0 .. 13 do
   (x, y, v) = (x - (y >> i), y + (x >> i), v - A_i) if v >= 0, else
   (x + (y >> i), y - (x >> i), v + A_i). Then c = rnd(x, 2), s = rnd(y, 2).
-  After core reset every table entry holds c = 1024 and s = 0 for both
-  phasors.
+  For phases in 16384 .. 49151 the negation comes after the rounding, so
+  c = -rnd(x, 2) and s = -rnd(y, 2). After core reset every table entry
+  holds c = 1024 and s = 0 for both phasors.
 
 Prediction for the estimators
   At the start marker of pilot symbol n each estimator takes the pred2
@@ -316,6 +333,8 @@ Memories
   output also shows written data. The IHP wrappers register the read data in
   the cycle after the access. The sky130 wrappers read after the falling edge
   and register on the same edge, so both builds behave alike at every cycle.
+  The odd subcarrier of a pair is taken from the word read with its even
+  one, so both halves of a pair always come from the same write.
 
 Read pipeline
   The burst of a symbol starts reading its slot 8 cycles before its first
@@ -331,7 +350,8 @@ Latency and buffering
 The latency is the same for every symbol. If ``sc_sos`` of symbol n is
 presented in cycle c, its burst of 800 consecutive ``llr_valid`` cycles
 starts in cycle c + LLR_DELAY, whatever the map and the input rate.
-LLR_DELAY is taken from its register at the start marker.
+LLR_DELAY is taken from its register at the start marker, as the value it
+holds in cycle c + 1.
 
 Let P be the symbol period in cycles. The header decoder may take up to
 three symbol periods, and a map must reach the pins 8 cycles before the
@@ -361,14 +381,28 @@ Output scheduler
   When a symbol completes (subcarrier 799 accepted), its start cycle and
   LLR_DELAY go into a four-entry FIFO, which is enough for LLR_DELAY up to
   4P. A 16-bit free-running cycle counter is compared with each head. A burst
-  due less than 800 cycles after the previous burst's start is dropped,
-  flagged and counted, and its entry is popped all the same. A symbol that
-  finds the FIFO full is dropped with a flag.
+  due less than 800 cycles after the start of the last burst actually
+  presented is dropped, flagged and counted, and its entry is popped all the
+  same. A dropped burst does not become the reference for the next one. A
+  head whose time has already passed is popped at once and dropped in the
+  same way (BURST_DROP, counted), rather than waiting for the counter to
+  wrap. This
+  happens when it is due at or before the start of the burst ahead of it, or
+  when it was pushed after its own time because LLR_DELAY is shorter than
+  the pipeline. These two cases are the only ones counted in DROPS[15:8].
+  A symbol that finds the FIFO full is dropped and sets START_FULL, without
+  a count. A symbol that completes in the cycle in which the head pops does
+  not find it full.
+
+  Each entry also carries the symbol number, the pilot flag and the pilot
+  offset, so a burst keeps its own number even when LLR_DELAY exceeds 4P.
 
 Overrun
   If a slot's word pair has already been rewritten by symbol n + 4 when
   symbol n reads it, the overrun flag is set. The LLRs of such a burst are
-  not defined.
+  not defined. The check is made once for every word pair, when its even
+  subcarrier is read, and any later symbol of the same slot counts as a
+  rewrite.
 
 
 Clocks, resets and modes
@@ -439,3 +473,316 @@ Modes
   no chain ends on a synchronizer's first stage. Clock gates are
   ``ofdmrx_clock_gate`` instances (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1)
   with their test enable on scan_en.
+
+  The clock gates of the register file, of the phasor table rows and of the
+  active map are held open while their reset is asserted. A reset that is
+  low from time zero gives no falling edge in simulation, so flops behind a
+  closed gate would take their reset value only at a clock edge. The phasor
+  table would then read 0 instead of 1.0, and the first pilot symbol, and
+  every estimate and LLR after it, would be rotated to zero.
+
+
+Floorplan
+=========
+
+The block is a rectangle 1.8 times as wide (east to west) as it is tall,
+sized for 52% utilization at the start. The macros take a fixed area. The
+two estimate macros of each antenna are RM_IHPSG13_2P_512x32_c2_bm_bist
+(685.49 x 219.77 um) and the four buffer slots are
+RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um), so the eight macros
+cover 4 x 150,650 + 4 x 150,102 um2 = 1.203 mm2. We estimate 0.75 to
+0.85 mm2 of standard cells. About 7,000 flops, all of them scan flops at
+63.5 um2, make 0.44 mm2 of this, and the rest is logic at about 11 um2 a
+cell. At the middle of the estimate the core is
+
+  | (0.80 + 1.203) / 0.52 = 3.85 mm2
+  | width = sqrt(1.8 x 3.85 mm2) = 2,633 um, height = 2,633 / 1.8 = 1,463 um
+
+and we plan with a core of about 2,630 x 1,460 um. Over the estimated range
+the width moves from 2,600 to 2,666 um. The outline is fixed at RTL freeze
+from the measured cell area, by the same rule.
+
+Macros
+  The macros are placed as follows.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - macros
+       - orientation
+       - place
+     * - estimate pair, antenna 0
+       - R0, pins facing south
+       - north edge, west end
+     * - estimate pair, antenna 1
+       - MX, pins facing north
+       - south edge, west end
+     * - buffer slot 0
+       - R0, pins facing south
+       - north edge, one halo east of the antenna 0 pair
+     * - buffer slot 1
+       - MX, pins facing north
+       - south edge, one halo east of the antenna 1 pair
+     * - buffer slot 2
+       - MX, pins facing north
+       - middle, above slot 3
+     * - buffer slot 3
+       - R0, pins facing south
+       - middle, back to back with slot 2
+
+  Every macro has its signal pins on its bottom edge on Metal2 and its
+  supply pins upright on Metal4, and blocks Metal1 to Metal4. The
+  orientations turn every pin edge toward the logic that uses it. Halos are
+  30 um on every side. A pin edge carries up to 380 pins, which need room to
+  fan out on Metal2 and Metal3 before the first cells, and a 40 um halo
+  would take another 30 um from the east strip.
+
+Regions
+  The macros leave four regions for the standard cells.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - region
+       - size
+       - contents
+     * - west strip, between the estimate pairs
+       - about 960 um tall
+       - input, channel estimators, delay line, combiner
+     * - north channel, between slots 0 and 2
+       - about 330 um tall
+       - wrappers of slots 0 and 2, pending maps, start-time FIFO, phase
+         tracker
+     * - south channel, between slots 3 and 1
+       - about 330 um tall
+       - wrappers of slots 1 and 3
+     * - east strip, east of the slot column
+       - about 385 um wide, at least 150 um
+       - read multiplexer, derotator, active map, demapper, east pin
+         registers
+
+  The west strip is 1,460 - 2 x 219.77 - 2 x 30 = 960 um tall. The slot
+  column stacks to 4 x 191.34 = 765 um, and with one halo between slots 2
+  and 3 it leaves (1,460 - 765 - 30) / 2 = 332 um for each channel, halos
+  included.
+
+Row width
+  A row along the north or south edge holds an estimate pair and a buffer
+  slot, starting at the west edge of the core. With a halo inside the pair
+  and one between the pair and the slot it is
+
+  | 2 x 685.49 + 784.48 + 2 x 30 = 2,215 um
+
+  The east strip starts one more halo further east, at 2,245 um, so at a
+  core width of 2,630 um it is 385 um wide. The strip must keep at least
+  150 um, which needs a core of at least 2,395 um, that is
+  2,395 x 2,395 / 1.8 = 3.19 mm2 of core, or 3.19 x 0.52 - 1.203 = 0.45 mm2
+  of cells. The plan therefore holds while the cell area stays above about
+  0.45 mm2, and the floorplan script stops when the row and the strip do not
+  fit. For example, a measured 0.60 mm2 gives a core of 2,498 x 1,388 um and
+  an east strip of 253 um.
+
+Pins
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - edge
+       - place
+     * - ``core_clk``, ``core_rst_n``, ``sc_*``
+       - west
+       - within 150 um of the middle of the edge, facing the west strip
+     * - ``llr_*``, ``map_*``
+       - east
+       - along the east strip
+     * - ``fab_clk``, ``fab_rst_n``, ``ahb_*``, ``irq``
+       - north
+       - above the east strip
+     * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+       - south
+       - below the east strip
+
+  The north and south pins are kept above and below the east strip so that
+  their wiring stays out of the macro rows. Pins on the west and east edges
+  are on Metal3, those on the north and south edges on Metal4.
+
+
+Power grid
+==========
+
+The standard cells get their supplies from Metal1 rails along the rows.
+Metal5 straps run east to west across the whole core and cross every macro,
+where they connect to its Metal4 supply pins. TopMetal1 straps run north to
+south over the whole block and are its supply pins. Signals are routed on
+Metal2 to TopMetal1, and TopMetal2 is left to the chip.
+
+The static IR drop must stay within 3% of the supply on each rail, at the
+workload's power. It is judged with the supply fed where the chip's TopMetal2
+straps will cross the block's TopMetal1 straps. We assume horizontal TopMetal2
+straps every 100 um, so every TopMetal1 strap is fed every 100 um along its
+length. Note that drops add across levels of hierarchy. The chip's grid drop
+down to these crossings comes on top of the block's 3%, so the limit is in
+effect shared between the two levels.
+
+
+Clock tree
+==========
+
+The core clock enters at the middle of the west edge and the fabric clock on
+the north edge above the east strip. The IHP cells allow a fanout of at most
+8, which binds the clock nets too, so the leaf clusters have at most 8 sinks.
+The registers at the ports are kept within 500 ps of the mean clock arrival,
+from which the port budgets are counted.
+
+The SRAM clock pins must be clocked no later than the registers that take
+their read data. The read path has only 0.8 to 1.0 ns of wire after the
+macro access (see the timing budget), and every picosecond by which the
+macro clock lags the register comes out of that. An early SRAM clock also
+helps the macro inputs, whose hold times reach 1.2 ns at the slow corner and
+0.5 ns at the fast corner. Met with a clock balanced to the registers, those
+hold times would cost about 700 delay cells. The macro input setup times stay
+below 0.9 ns at the slow corner, so the input side can afford the early
+clock.
+
+
+Timing budget
+=============
+
+At the slow corner a core path has 8.70 - 0.26 = 8.44 ns after the clock
+uncertainty. The 5% late derate turns this into 8.44 / 1.05 = 8.0 ns of path
+at the library's delays, which is the figure the pipeline is designed to.
+
+SRAM read
+  The macro access at the slow corner is 6.6 to 6.8 ns, or 6.93 to 7.14 ns
+  with the 5% derate. The scan flop's setup and the derate on the two clock
+  paths take about 0.5 ns together. What is left for the wire from the
+  macro's output pin to its read register is
+
+  | 8.44 - 7.14 - 0.5 = 0.8 ns to 8.44 - 6.93 - 0.5 = 1.0 ns
+
+  so the read registers are placed at the macro pins, and the read data go
+  through no logic before them.
+
+Ports
+  The budgets of the interface document leave the following inside the
+  block, each for a path from a pin to its pin register or back.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - clock
+       - outside
+       - inside
+     * - ``sc_*``
+       - core
+       - 3.9 ns
+       - 8.44 - 3.9 = 4.5 ns
+     * - ``llr_*``
+       - core
+       - 3.5 ns
+       - 8.44 - 3.5 = 4.9 ns
+     * - ``map_*``
+       - core
+       - 4.3 ns
+       - 8.44 - 4.3 = 4.1 ns
+     * - ``ahb_*``, ``irq``
+       - fabric
+       - 11 ns
+       - 20 - 0.5 - 11 = 8.5 ns
+
+Crossings
+  The paths between the two clocks are bounded to one core period, and those
+  from each reset pin to one period of its own clock, with no hold check.
+  Each ends in a synchronizer, or in a register that samples a payload the
+  handshake holds steady.
+
+Targets
+  After placement the worst setup slack at the slow corner must be within
+  0.45 ns of zero. Hold is repaired at the fast corner with 50 ps of
+  uncertainty.
+
+
+Verification
+============
+
+The reference model computes every output of the block bit-exactly from the
+arithmetic above, for any input stream, map sequence and register setting.
+It also has its own checks: the interpolator with Lagrange weights for N = 2
+to 5, and a bound on the residual phase after the loop. The self-checking
+testbench compares every output cycle of the RTL, valid or not, with the
+model. It has the following runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checked
+   * - workload
+     - symbols back to back at full rate with noise, pilot symbols under
+       256-QAM maps
+     - every beat against the model, count 0 at pilots; prints the throughput
+       figure only if every beat was checked and every input taken
+   * - carrier
+     - three valid cycles in four, N = 3, D = 12, with 11 idle cycles after
+       each symbol to make the 1,078-cycle period (three in four alone give
+       1,067)
+     - every beat against the model
+   * - gaps
+     - random gaps, a single symbol followed by idle cycles
+     - every beat, including the last symbol's, which leaves with no
+       further input
+   * - maps
+     - 256-QAM and BPSK alternating every symbol at full rate, maps at the
+       deadline and one cycle late, reset in mid-map, stale maps, wrap from
+       254 to 0
+     - map selection and every map flag
+   * - framing
+     - short and long symbols, pilot symbols cut at several pilot phases,
+       LLR_DELAY lowered with a map naming the dropped symbol
+     - drops, flags and counts, valid flags, later symbols unharmed
+   * - phase
+     - common phase drift of 3 degrees a symbol
+     - residual phase within the model's bound
+   * - saturation
+     - combiner shift low enough to clamp z and g
+     - clamped values and the saturation counter
+   * - edges
+     - D = 12 and offset 11, H = +1 then -1 in back-to-back symbols
+     - clamped windows, no pilot taken from a neighbouring symbol
+   * - reset
+     - data symbols first after core reset
+     - combiner gives zero, loop holds, first pilot symbol written unblended
+   * - registers
+     - every register, unsupported sizes, unmapped offsets
+     - reset values, access types, ERROR responses, write against set
+   * - resets
+     - core and fabric resets started in each cycle of a transfer, core
+       reset of 80 ns
+     - no write after an ERROR, payload never partly cleared
+   * - overrun
+     - LLR_DELAY above 4P
+     - the overrun flag
+
+The stimulus keeps to a few timing rules, so that the model and the RTL agree
+whatever the handshake takes. Core reset is held for 16 cycles and followed
+by 16 idle cycles. Timed register writes are at least 40 cycles apart. The
+model applies a timed write 20 cycles after its nominal cycle, and no start
+marker, map deadline, burst start or FIFO pop may fall within 100 cycles
+after that nominal cycle.
+
+The sign-off tool runs these on the RTL, on the synthesized netlist and on
+the final netlist (from random and all-ones starts), and judges coverage and
+mutants with them. It also checks equivalence, structure and clock crossings
+of the netlist, timing in func and shift at the slow, typical and fast
+corners, placement, routing, antennas, power and IR drop of the layout, and
+DRC and LVS of the GDS.
+
+Four checks of our own are planned:
+
+* a scan shift simulation of the final netlist through all nine chains,
+* a four-state run under Icarus from reset with uninitialized macros,
+* a comparison of the sky130 and IHP builds at every cycle of the workload,
+* a port table (side, layer, position, clock and budget of every pin)
+  checked against the interface document.

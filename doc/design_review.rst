@@ -1,0 +1,227 @@
+=====================
+ofdmrx design review
+=====================
+
+The plan was reviewed twice. In the first review the readers had only the
+requirements and the plan, and worked concrete cases through it. The second
+review found its cases by reading the revised plan, with nothing run. Every
+finding below led to a change that is now part of the specification, and each
+names the testbench run or build step that covers it. None of these has been
+run yet.
+
+
+Worked cases
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A delay line counted in cycles misses the estimate when ``sc_valid``
+       has gaps. With N = 3, D = 12 and three valid cycles in four, pilot
+       408 arrives 16 cycles after subcarrier 396, but a line of 12 + p
+       cycles releases 396 after 12 + p. The band edges also mixed symbols
+       (subcarriers 0 to 11 took pilot 792 of the previous symbol, 788 to
+       799 pilot 0 of the next).
+     - high
+     - The delay line is a FIFO written on ``sc_valid``. Its head leaves when
+       its estimate is complete (last pilot of its window, or subcarrier
+       799). Windows are clamped inside the band with their own edge rows,
+       and the pilot history is indexed so that no window takes another
+       symbol's pilot.
+     - carrier, gaps, edges (H = +1 then -1 back to back), model check of
+       the interpolator for N = 2 to 5
+     - test written, not yet run
+   * - R2
+     - The stored estimate absorbed each pilot symbol's common phase, so the
+       loop tracked a sawtooth. At 3 degrees a symbol with a pilot symbol
+       every fourth, the loop saw 0, 3, 6, 9, 0, 3 degrees, and gains of 1/4
+       and 1/32 left +4.2 to -3.5 degrees. The 256-QAM corner points fail at
+       3.8 degrees.
+     - high
+     - Pilots are rotated back by theta(n-2) + 2 omega(n-2) before
+       interpolation.
+     - phase (residual phase within the model's bound)
+     - test written, not yet run
+   * - R3
+     - Core reset cannot clear the estimate macros. With alpha = 2 about 10%
+       of a random start is still in the estimate after eight pilot symbols,
+       and a four-state simulation keeps X.
+     - high
+     - Estimate valid flags. The first pilot symbol writes H_int without
+       blending, the combiner gives zero until then and the phase loop
+       holds.
+     - reset (data symbols first after reset), gate simulation from random
+       and all-ones starts, four-state Icarus run
+     - test written, not yet run; four-state run planned
+   * - R4
+     - A short core reset let an AHB write through after its ERROR response.
+       The request comes at 20.2 ns and the core reset lasts from 25.0 to
+       41.0 ns. The fabric side sees it at 60 ns, but the core is out of
+       reset by 50.7 ns, samples the request and writes at 68.1 ns. With a
+       toggle handshake this happens at any reset length.
+     - high
+     - Four-phase handshake in which the fabric side drops its request when
+       it aborts. Core reset of at least 80 ns.
+     - resets
+     - test written, not yet run
+   * - R5
+     - With ``scan_en`` held by case analysis in both modes, the sign-off
+       check for unconstrained paths fails, and the ``scan_en`` tree (about
+       7,000 loads) is never timed.
+     - high
+     - ``scan_en`` is 0 by case analysis in func and a timed input in
+       shift. ``test_mode`` is held in both.
+     - sign-off timing in func and shift
+     - test written, not yet run
+   * - R6
+     - The macro rows (2,516 to 2,556 um) did not fit the outline for half of
+       the estimated range of cell area. At 0.6 mm2 the core is 2,498 um
+       wide.
+     - high
+     - AHB and fabric pins above the east strip, scan pins below it, slot 0
+       one halo east of the estimate pair. The row is now about 2,215 um and
+       fits above about 0.45 mm2 of cells. The floorplan script stops when
+       it does not fit.
+     - floorplan at the measured outline, floorplan check in CI
+     - test written, not yet run
+   * - R7
+     - The east strip (165 to 205 um) was over-full. It held the map table
+       (about 1,000 flops), derotator, demapper, slot multiplexer and 88 port
+       registers at 59 to 74% local density.
+     - medium
+     - Pending maps, start-time FIFO and phase tracker move to the north
+       channel. The strip keeps the read multiplexer, derotator, active map,
+       demapper and output registers.
+     - density and congestion maps at global placement and global route
+     - test written, not yet run
+   * - R8
+     - Short symbols and LLR_DELAY changes made bursts and slots collide. A
+       start marker at cycle 1,000, in mid-symbol, put five start times into
+       a four-entry FIFO. Lowering LLR_DELAY from 3,300 to 3,000 started a
+       burst 22 cycles before the previous one ended.
+     - medium
+     - Short symbols are dropped with a flag. LLR_DELAY is latched at each
+       start marker. A burst due less than 800 cycles after the previous one
+       is dropped and flagged.
+     - framing
+     - test written, not yet run
+   * - R9
+     - The map table took partial, stale and wrapped maps: a reset between
+       beats 3 and 4, a map for symbol 57 sent before a reset that landed on
+       the 57th symbol after it, and maps 254 and 0 pending together taken in
+       the wrong order.
+     - medium
+     - After reset, beats are discarded up to ``map_first``. Maps must lie in
+       a modulo-256 window from the next symbol to demap and arrive in order.
+       The symbol-number register presets that next symbol.
+     - maps
+     - test written, not yet run
+   * - R10
+     - Combiner and demapper scaling was undefined, and the 8-bit gain
+       saturated long before the symbol (z reached about 293 of 2,047).
+     - medium
+     - Fixed formats and one shared shift, with 3 extra bits for g so that z
+       and g saturate together. Threshold-scale register, separate LLR shift
+       and a saturation counter.
+     - saturation
+     - test written, not yet run
+   * - R11
+     - Smoothing with a bare arithmetic shift by alpha biased H low by up to
+       2^alpha - 1 LSB.
+     - medium
+     - Round before the shift.
+     - model against testbench with noise (workload, phase)
+     - test written, not yet run
+   * - R12
+     - LLRs were produced for pilot subcarriers.
+     - medium
+     - The buffer keeps each symbol's pilot flag and offset, and the
+       demapper gives count 0 at pilot positions.
+     - workload (pilot symbols under 256-QAM maps)
+     - test written, not yet run
+   * - R13
+     - The sky130 and IHP builds differed on idle cycles and at the overrun
+       edge, because the sky130 macro model drives X after every rising
+       edge.
+     - low
+     - The wrappers load their read registers only in the cycle after a
+       read, ``llr_data`` is zero while ``llr_valid`` is low, and overrun is
+       checked on word pairs in common RTL.
+     - comparison of the two builds at every cycle
+     - planned, not yet written
+   * - R14
+     - The map swap stage, the map deadline at the pins and the throughput
+       figure were loosely defined, and the figure could not fail.
+     - low
+     - One lookup stage, with the bit count carried down the pipeline. The
+       deadline is given in cycles after the named symbol's ``sc_sos``
+       (c_s + LLR_DELAY - 8). The figure is printed only by a workload run
+       that checks every beat and sees every input accepted.
+     - maps (256-QAM and BPSK alternating every symbol at full rate),
+       workload
+     - test written, not yet run
+
+
+Cases found by reading
+======================
+
+These cases were not given a severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 32 16 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The delay line was too shallow for clamped windows at the band start.
+       With N = 3, D = 12 and offset 11, subcarrier 0 waits for pilot 35
+       while 36 entries wait, against a planned depth of 12 plus the
+       pipeline.
+     - Depth of 12N plus the pipeline (44 for N = 3), and a pilot history of
+       2^ceil(log2(2N + 4)) entries.
+     - edges (D = 12, offset 11), carrier
+     - test written, not yet run
+   * - S2
+     - A short pilot symbol blocked the delay line for good. Cut after
+       subcarrier 99, entries 96 to 99 wait for pilot 108, which never
+       comes.
+     - The start marker that ends a short symbol discards its entries still
+       in the delay line. Downstream units restart at each symbol's first
+       subcarrier and commit only at its last, and a cut pilot symbol clears
+       the valid flags.
+     - framing (cuts at several pilot phases)
+     - test written, not yet run
+   * - S3
+     - The first complete map after a core reset was always discarded,
+       because beats were discarded up to ``map_last``.
+     - New ``map_first`` input with the map port's 4.3 ns budget. After
+       reset, beats are discarded only until ``map_first``.
+     - maps
+     - test written, not yet run
+   * - S4
+     - A reset during a register transfer could change the payload while the
+       other domain was sampling it.
+     - Payload registers have no reset and are loaded only when a transfer
+       starts. The fabric reset lasts at least 80 ns so that the core can
+       finish and drop its acknowledge.
+     - resets (reset started in each cycle of a transfer)
+     - test written, not yet run
+   * - S5
+     - A map naming a dropped burst was never applied, and took effect 256
+       symbols later.
+     - The swap removes every pending map at or behind the burst's symbol
+       and applies the last, so such a map applies from the next burst.
+     - framing (LLR_DELAY lowered with a map naming the dropped symbol)
+     - test written, not yet run
