@@ -1,1 +1,28 @@
+# ofdmrx: model, bench, flow and sign-off
 include flow/flow.mk
+include flow/sky130.mk
+
+SIGNOFF ?= signoff
+CONFIG := signoff/ofdmrx.toml
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+.PHONY: model-check cases function early ci
+
+# Reference model
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_interpolator.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Sign-off groups that need only the sources
+function:
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/function
+
+# Constraints and taps on the globally placed database
+early: $(BUILD)/global.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/global.odb
+
+# Every landing
+ci: model-check function ci-place early

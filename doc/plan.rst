@@ -19,8 +19,10 @@ this document gives the function, the arithmetic, the latency rules, the
 clocks and resets, and the floorplan.
 
 The sizing parameter ``NUM_TAPS`` (package ``ofdmrx_pkg``) sets the number of
-interpolation taps per coefficient row. It is 3 and may lie between 2 and 5.
-Throughput does not depend on it. Below it is written N.
+interpolation taps per coefficient row. It may lie between 2 and 5 and is set
+to 2, because a trial synthesis at every value gave about twice the planned
+instance count (65,736 cells at 2 and 75,692 at 3, up to 95,952 at 5), so 2
+is the value nearest the plan. Throughput does not depend on it. Below it is written N.
 
 
 Symbols and pilots
@@ -313,7 +315,7 @@ Delay line
   the lower edge with offset 11 and D = 12, subcarrier 0 waits for pilot
   12N - 1, so 12N entries are waiting, and at full rate this lag lasts for
   the rest of the burst. The depth is 12N plus the entry and release
-  pipeline (44 entries for N = 3). Each entry is its own clock-gated row.
+  pipeline (32 entries for N = 2, 44 for N = 3). Each entry is its own clock-gated row.
 
 Pilot history
   Rotated pilots are kept in a circular history indexed by a pilot count
@@ -725,7 +727,7 @@ model. It has the following runs.
      - every beat against the model, count 0 at pilots; prints the throughput
        figure only if every beat was checked and every input taken
    * - carrier
-     - three valid cycles in four, N = 3, D = 12, with 11 idle cycles after
+     - three valid cycles in four, D = 12, with 11 idle cycles after
        each symbol to make the 1,078-cycle period (three in four alone give
        1,067)
      - every beat against the model
@@ -736,7 +738,8 @@ model. It has the following runs.
    * - maps
      - 256-QAM and BPSK alternating every symbol at full rate, maps at the
        deadline and one cycle late, reset in mid-map, stale maps, wrap from
-       254 to 0
+       254 to 0, SYMNUM jumps that leave two, three and four maps behind
+       one burst, a header that also carries map_last
      - map selection and every map flag
    * - framing
      - short and long symbols, pilot symbols cut at several pilot phases,
@@ -749,8 +752,11 @@ model. It has the following runs.
      - combiner shift low enough to clamp z and g
      - clamped values and the saturation counter
    * - edges
-     - D = 12 and offset 11, H = +1 then -1 in back-to-back symbols
-     - clamped windows, no pilot taken from a neighbouring symbol
+     - D = 12 and offset 11, H = +1 then -1 in back-to-back symbols, data
+       symbols cut at full rate while the previous pilot symbol's tail is
+       still in the delay line
+     - clamped windows, no pilot taken from a neighbouring symbol, a cut
+       gives back only the short symbol's entries
    * - reset
      - data symbols first after core reset
      - combiner gives zero, loop holds, first pilot symbol written unblended

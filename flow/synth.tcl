@@ -20,8 +20,8 @@ foreach cell $kit(dont_use) {
 read_slang {*}$::env(RTL_FILES) --top $top
 hierarchy -check -top $top
 
-# Coarse and fine generic synthesis, flat
-synth -top $top -flatten -run :fine
+# Coarse and fine generic synthesis, flat, with Booth multipliers
+synth -top $top -flatten -booth -run :fine
 synth -top $top -flatten -run fine:check -noabc
 chformal -remove
 

@@ -459,14 +459,35 @@ def case_maps():
     case.send_map(number[13], records[13]["codes"], start[11] + 1000)
     case.send_map(number[13], records[13]["codes"], start[11] + 1500)
 
+    # Skipped numbers: SYMNUM jumps past maps that are still pending, so
+    # three bursts retire two, three and four of them at once
+    ready = deadline[13] + MAP_LEAD + SUBCARRIERS + 200
+    # a header that is also the last beat
+    case.send_map(0, None, ready - 100, last_at=0, beats=1, words=[number[13] + 1])
+    skipped = []
+    for first, count, ahead in ((1, 4, 2), (5, 2, 5), (7, 3, 9)):
+        case.idle(ready - case.cycle)
+        sent = [(number[13] + first + j) & 0xFF for j in range(count)]
+        target = (number[13] + ahead) & 0xFF
+        map_codes = {m: [8 - m % 8] * 25 + [m % 8 + 1] * 25 for m in sent}
+        for j, m in enumerate(sent):
+            case.send_map(m, map_codes[m], case.cycle + 20 * j)
+        when = case.cycle + 200
+        case.write(REG_SYMNUM, target, when=when)
+        case.idle(when + 300 - case.cycle)
+        skipped.append(case.symbol(False, map_codes[target], channel, n=14 + len(skipped), phase=3.0))
+        assert skipped[-1]["number"] == target
+        ready = Case.deadline(skipped[-1]) + MAP_LEAD + SUBCARRIERS + 200
+
     case.extra_idle = 2800 + SUBCARRIERS + 64
     result = case.run()
     expected = {ST_MAP_LATE, ST_MAP_EARLY, ST_MAP_ORDER, ST_MAP_MALFORMED, ST_MAP_FULL}
     assert result.status == sum(1 << bit for bit in expected), f"maps STATUS {result.status:x}"
-    assert result.drops == 9 << 16, f"maps DROPS {result.drops:x}"
+    assert result.drops == 10 << 16, f"maps DROPS {result.drops:x}"
     maps = {burst["symbol"].number: burst["map"] for burst in result.bursts}
     assert maps[number[2]] == bpsk and maps[number[3]] == distinct and maps[number[6]] == bpsk
     assert all(maps[number[i]] == records[i]["codes"] for i in (0, 1, 4, 5, 7, 8, 9, 10, 11, 12, 13))
+    assert all(maps[record["number"]] == record["codes"] for record in skipped)
     return case
 
 
@@ -572,7 +593,7 @@ def case_saturation():
 
 def case_edges():
     case = Case("edges", seed=108, noise=1.0)
-    case.configure(spacing=12, offset=11, step=1, seed=0x7FF, alpha=0, shift=10, delay=2800)
+    case.configure(spacing=12, offset=10, step=1, seed=0x7FF, alpha=0, shift=10, delay=2800)
     plus = FixedChannel(1.0, 1.0)
     minus = FixedChannel(-1.0, -1.0)
     slope = np.linspace(0.5, 1.3, SUBCARRIERS) * np.exp(1j * np.linspace(-0.6, 0.9, SUBCARRIERS))
@@ -585,8 +606,18 @@ def case_edges():
         for pilot, channel in channels:
             records.append(case.symbol(pilot, qam, channel))
 
+    # Data symbols cut while the pilot symbol ahead still has its tail in the
+    # delay line, all at full rate. The first cut is followed by the pilot
+    # symbol that holds the most entries back (offset 11). The short symbol
+    # at the start moves the later ones along the delay line's ring, so the
+    # two cuts find the older entries on either side of its wrap.
+    case.symbol(False, qam, plus, length=9)
+    part([(True, plus)])
+    case.symbol(False, qam, plus, length=16)
     part([(True, plus), (True, minus), (False, minus), (False, minus), (True, sloped), (False, sloped),
-          (True, sloped), (False, sloped)])
+          (True, sloped)])
+    case.symbol(False, qam, sloped, length=2)
+    part([(False, sloped)])
     quiet = case.cycle + 2800 + SUBCARRIERS + 200
     done = case.configure(when=quiet, spacing=2, offset=1, step=1, seed=0x2AB, alpha=7, shift=10, delay=2800)
     case.idle(done + 200 - case.cycle)
@@ -596,7 +627,8 @@ def case_edges():
         case.send_map(record["number"], record["codes"], record["start"] + 1000)
     case.extra_idle = 2800 + SUBCARRIERS + 64
     result = case.run()
-    assert result.status == 0 and len(result.bursts) == len(records)
+    assert result.status == 1 << ST_SHORT and result.drops == 3, f"edges STATUS {result.status:x}"
+    assert len(result.bursts) == len(records)
     return case
 
 
