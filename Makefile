@@ -1,6 +1,7 @@
 # ofdmrx: model, bench, flow and sign-off
 include flow/flow.mk
 include flow/sky130.mk
+include flow/checks.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml

@@ -1,0 +1,27 @@
+# Checks that sign-off does not make: four-state simulation, the sky130 to IHP
+# port's cycle comparison and its memory and clock-gate table.
+# Include after flow/flow.mk and flow/sky130.mk, whose netlist rules these use.
+
+PYTHON ?= python3
+BUILD ?= build/ofdmrx
+SKY130_OUT ?= build/sky130
+CHECKS_OUT ?= build/checks
+IHP_NETLIST ?= $(BUILD)/synth.v
+SKY130_NETLIST ?= $(SKY130_OUT)/synth.v
+# Verilator threads for result1, split between the two builds
+CHECK_JOBS ?= 4
+
+.PHONY: xcheck result1 port-table
+
+# Four-state idle and register access, RTL and IHP netlist
+xcheck: $(IHP_NETLIST)
+	$(PYTHON) scripts/xcheck.py --netlist $(IHP_NETLIST) --out $(CHECKS_OUT)/xcheck
+
+# Result 1: both netlists, same workload, every output pin every core cycle
+result1: $(IHP_NETLIST) $(SKY130_NETLIST)
+	$(PYTHON) scripts/result1.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) \
+	    --out $(CHECKS_OUT)/result1 --jobs $(CHECK_JOBS)
+
+# Result 2: memories and clock gates of both netlists
+port-table: $(IHP_NETLIST) $(SKY130_NETLIST)
+	$(PYTHON) scripts/port_table.py --sky130 $(SKY130_NETLIST) --ihp $(IHP_NETLIST) --out doc/port_table.rst
