@@ -23,3 +23,9 @@ set_input_delay {*}$core_outside -max $core_tester [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max $fabric_tester [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports scan_en] -add_delay
+
+# With the reset synchronizers bypassed, core_rst_n goes straight to the core registers and to
+# u_core_state_sync on the fabric clock. The tester drives it on the core clock like scan_en, so it
+# gets an arrival here; the set_max_delay in core_ports.sdc still bounds it and hold stays cut.
+set_input_delay {*}$core_outside -max $core_tester [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]

@@ -49,3 +49,53 @@ proc set_wire_parasitics {} {
         set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
     }
 }
+
+# Register or port a path pin belongs to, with bit indices folded
+proc path_family {pin} {
+    set name [get_full_name $pin]
+    regsub {/[^/]*$} $name {} name
+    regsub {\$_.*$} $name {} name
+    regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
+    return $name
+}
+
+# Failing setup paths grouped by start and end register: worst slack, endpoint count and the depth of the worst
+proc report_failing_families {scene file} {
+    set families {}
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+        set start [get_property $path_end startpoint]
+        set key [list [get_name [get_property $path_end startpoint_clock]] [get_name [get_property $path_end endpoint_clock]] \
+            [path_family $start] [path_family [get_property $path_end endpoint]]]
+        if {[dict exists $families $key]} {
+            dict with families $key {incr count}
+            continue
+        }
+        set logic 0
+        set buffers 0
+        set arrival 0.0
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] ne "output" || $pin eq $start || [get_property $pin is_port]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                incr buffers
+            } else {
+                incr logic
+            }
+        }
+        dict set families $key [dict create slack [get_property $path_end slack] count 1 \
+            logic $logic buffers $buffers arrival $arrival]
+    }
+    set out [open $file w]
+    puts $out [format "%-9s %-9s %8s %6s %5s %5s %8s  %s" from to slack ends logic bufs arrival "start -> end"]
+    dict for {key row} $families {
+        lassign $key from to start end
+        dict with row {
+            puts $out [format "%-9s %-9s %8.3f %6d %5d %5d %8.3f  %s -> %s" $from $to $slack $count $logic $buffers $arrival $start $end]
+        }
+    }
+    close $out
+}

@@ -9,6 +9,15 @@ BUILD ?= build/$(DESIGN)
 NUM_THREADS ?= 8
 UTILIZATION ?= 0.52
 PLACE_DENSITY ?= 0.60
+SETUP_MARGIN ?= 0.10
+REPAIR_TNS ?= 100
+MAX_ROUTING_LAYER ?= TopMetal1
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 50
+CTS_BUF_DISTANCE ?= 100
+HOLD_MARGIN ?= 0.04
+# ABC's delay target. A tighter one (5,500) took its deepest paths from 7.2 to 6.5 ns unloaded,
+# but placed timing came out worse (WNS -4.0 against -3.6 ns), so it stays at the period.
 SYNTH_PERIOD_PS ?= 8700
 
 PYTHON ?= python3
@@ -30,13 +39,20 @@ export TOP
 export NUM_THREADS
 export UTILIZATION
 export PLACE_DENSITY
+export SETUP_MARGIN
+export REPAIR_TNS
+export MAX_ROUTING_LAYER
+export CTS_CLUSTER_SIZE
+export CTS_CLUSTER_DIAMETER
+export CTS_BUF_DISTANCE
+export HOLD_MARGIN
 export CONSTRAINTS_DIR := constraints
 # abc hangs on a long TMPDIR
 export TMPDIR := /tmp
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
 
-.PHONY: kit synth floorplan pdn global_place place ci-place clean-flow FORCE
+.PHONY: kit synth floorplan pdn global_place place cts global_route ci-place check-floorplan clean-flow FORCE
 
 place: $(BUILD)/placed.odb $(BUILD)/reports/placed.png
 
@@ -45,6 +61,8 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/grt.odb $(BUILD)/reports/congestion.png
 
 FORCE:
 
@@ -81,12 +99,19 @@ endef
 $(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,flow/scan.tcl $(SDC_FILES),UTILIZATION=$(UTILIZATION)))
 $(eval $(call openroad_stage,pdn,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call openroad_stage,global_place,global,$(BUILD)/pdn.odb,flow/scan.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY)))
-$(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES)))
+$(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS)))
+$(eval $(call openroad_stage,cts,cts,$(BUILD)/placed.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
+    HOLD_MARGIN=$(HOLD_MARGIN) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+    CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE)))
+$(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)))
 
-# Clock tree, routing and finish join the same way, each starting from the database before it
+# Detailed routing and finish join the same way, each starting from the database before it
 
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb
 	$(PYTHON_EXE) flow/images.py $(BUILD)/kit.tcl $(BUILD)/placed.def $@ $(BUILD)/reports/density.png
+
+$(BUILD)/reports/congestion.png: $(BUILD)/grt.odb flow/congestion_image.py
+	$(PYTHON_EXE) flow/congestion_image.py $(BUILD)/reports/grt_congestion.csv $@
 
 # CI: through global placement, then constraints, macros and supplies in every mode
 ci-place: $(BUILD)/global.odb
@@ -94,6 +119,18 @@ ci-place: $(BUILD)/global.odb
 	    MODE=$$mode $(OPENROAD_RUN) flow/ci_place.tcl > $(BUILD)/logs/ci_place_$$mode.log 2>&1 || status=1; \
 	    grep -E "^(CI|Error|Warning: There)" $(BUILD)/logs/ci_place_$$mode.log; \
 	done; exit $$status
+
+# Floorplan and scan targets on the placed database, or on CHECK_ODB
+CHECK_ODB ?= $(BUILD)/placed.odb
+UTILIZATION_LOW ?= 0.50
+UTILIZATION_HIGH ?= 0.65
+MACRO_HALO ?= 30
+MACRO_PIN_HALO ?= 30
+check-floorplan: $(BUILD)/kit.tcl
+	CHECK_ODB=$(CHECK_ODB) UTILIZATION_LOW=$(UTILIZATION_LOW) UTILIZATION_HIGH=$(UTILIZATION_HIGH) \
+	    MACRO_HALO=$(MACRO_HALO) MACRO_PIN_HALO=$(MACRO_PIN_HALO) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	    $(OPENROAD_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(Check floorplan|Error)" $(BUILD)/logs/check_floorplan.log; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

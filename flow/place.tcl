@@ -8,13 +8,79 @@ set_dont_use $kit(dont_use)
 # Liberty's fanout limit, which sign-off holds on every net
 set_max_fanout 8 [current_design]
 
-# Ties near their loads, buffers at the ports, then slew, load and fanout
-set library [get_name [lindex [get_libs *] 0]]
-repair_tie_fanout -separation 5 $library/[lindex $kit(tie_low) 0]/[lindex $kit(tie_low) 1]
-repair_tie_fanout -separation 5 $library/[lindex $kit(tie_high) 0]/[lindex $kit(tie_high) 1]
+# Ties: synthesis leaves one tie cell of each kind. repair_tie_fanout ignores its -max_fanout and
+# gives every load a tie cell of its own, so the loads are split here into groups of at most eight,
+# each within a 40 um bin, with a tie cell in the middle of each group.
+proc share_ties {master_name port fanout bin_um} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set bin [expr {round($bin_um * [$block getDbUnitsPerMicron])}]
+    set ties {}
+    set bins {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} {
+            continue
+        }
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        lappend ties $inst $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $iterm $x $y]
+        }
+    }
+
+    set count 0
+    dict for {key loads} $bins {
+        set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+            set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+            set name "tie_${master_name}_$count"
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            [$tie findITerm $port] connect $net
+            set x 0
+            set y 0
+            foreach load $group {
+                lassign $load iterm load_x load_y
+                $iterm disconnect
+                $iterm connect $net
+                incr x $load_x
+                incr y $load_y
+            }
+            $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $tie setPlacementStatus PLACED
+            incr count
+        }
+    }
+    foreach {inst net} $ties {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    puts "Place: [expr {[llength $ties] / 2}] $master_name cells replaced by $count, at most $fanout loads each"
+}
+set tie_fanout 8
+share_ties [lindex $kit(tie_low) 0] [lindex $kit(tie_low) 1] $tie_fanout 40
+share_ties [lindex $kit(tie_high) 0] [lindex $kit(tie_high) 1] $tie_fanout 40
+
+# Buffers at the ports, then slew, load and fanout. Case analysis hides scan_en and test_mode
+# from both commands, which left scan_en on one unbuffered net to every scan pin: free them here.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -buffer_cell $kit(driver)
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Setup at both corners, clocks still ideal. Without -skip_buffering the buffer move strung 55
+# buf_1 in a row on one deep path and ended with twice the negative slack (TNS -1,003 against -399 ns).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_buffering
 
 # Legal placement
 detailed_placement
@@ -36,8 +102,12 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
     -fields {slew capacitance fanout} -digits 3 > $reports/place_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/place_hold.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/place_endpoints.txt
+report_failing_families slow $reports/place_families.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 tee -file $reports/place_area.txt {report_design_area}
+
+# Supplies of the new cells
+global_connect
 
 write_db $build/placed.odb
 write_def $build/placed.def

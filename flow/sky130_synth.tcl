@@ -16,7 +16,7 @@ foreach lib $sram_libs {
 
 # Clock gates come only from the RTL, and the low-power, probe and delay cells stay out
 set dont_use {}
-foreach cell {*__dlclkp_* *__sdlclkp_* *__lpflow_* *__probe_* *__clkdlybuf4s* *__dlygate4sd* *__dlymetal6s*} {
+foreach cell {*__dlclkp_* *__sdlclkp_* *__lpflow_* *__probe* *__clkdlybuf4s* *__dlygate4sd* *__dlymetal6s*} {
     lappend dont_use -dont_use sky130_fd_sc_hd$cell
 }
 

@@ -33,3 +33,79 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en and test_mode only select test behaviour"
+
+# Scan ports: the tester drives and strobes at 20% of the chain clock's period, in both modes
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 20]
+
+# With the reset synchronizers bypassed, the tester drives the core reset like scan_en
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["shift"]
+input_pct = [0, 20]
+
+# Functional ports keep their board budgets at the shift clock
+[[timing.port]]
+name = ["sc_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["map_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["ahb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+# Clock-domain crossings. Registers go by instance name, which synthesis ends in $_DFF...: the
+# output nets carry the names of the ports they drive.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.stage2$*", "u_regs.irq_core$*", "u_cdc.acknowledge$*"]
+reason = "core reset state, interrupt and acknowledge into the fabric clock through u_core_state_sync, u_irq_sync and u_cdc.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request$*"]
+reason = "register request into the core clock through u_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.address*", "u_cdc.write$*", "u_cdc.wdata*"]
+reason = "payload loaded only when a transfer starts and held while the request is up; the core uses it after u_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rdata*"]
+reason = "read data held from the access until the request falls; the fabric takes it after u_cdc.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through u_core_rst and u_fab_rst"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses u_core_rst and u_fab_rst so that the tester drives the resets; core_rst_n then reaches u_core_state_sync directly"

@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints func
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# Layers: TopMetal2 belongs to the chip
+set_routing_layers -signal $kit(min_signal_layer)-$::env(MAX_ROUTING_LAYER) -clock $kit(min_signal_layer)-$::env(MAX_ROUTING_LAYER)
+
+# Capacity held back per layer, as routing on this kit has needed it: the pin layer and the rails'
+# neighbours most, the upper layers little
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+set reports $build/reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+write_guides $build/route.guide
+write_db $build/grt.odb
+
+# Congestion map: per gcell, the fullest layer's usage over capacity
+set dbu [$block getDbUnitsPerMicron]
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+lappend xs [[$block getDieArea] xMax]
+lappend ys [[$block getDieArea] yMax]
+set layers [lmap name [lrange $kit(layers) 1 end-1] {[[ord::get_db] getTech] findLayer $name}]
+set out [open $reports/grt_congestion.csv w]
+puts $out "x0,y0,x1,y1,usage"
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set worst 0.0
+        foreach layer $layers {
+            set capacity [$grid getCapacity $layer $i $j]
+            if {$capacity > 0} {
+                set worst [expr {max($worst, double([$grid getUsage $layer $i $j]) / $capacity)}]
+            }
+        }
+        puts $out [format "%.2f,%.2f,%.2f,%.2f,%.3f" [expr {double([lindex $xs $i]) / $dbu}] \
+            [expr {double([lindex $ys $j]) / $dbu}] [expr {double([lindex $xs $i+1]) / $dbu}] \
+            [expr {double([lindex $ys $j+1]) / $dbu}] $worst]
+    }
+}
+close $out
+
+# Timing on the routes' parasitics
+estimate_parasitics -global_routing
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+puts [format "Global route: slow corner WNS %.3f ns, TNS %.3f ns; fast corner hold WNS %.3f ns, TNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/grt_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/grt_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/grt_endpoints.txt
+report_failing_families slow $reports/grt_families.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
