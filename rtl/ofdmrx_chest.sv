@@ -43,57 +43,90 @@ module ofdmrx_chest
   localparam int N = NUM_TAPS;
   localparam int SLOT_BITS = $clog2(HISTORY_DEPTH);
 
-  // Rotation, stage 1: partial products on the 6-bit halves of the phasor
+  // Arriving pilot registered next to the multipliers, with the reference sign
+  // taken into the sample, so the products come out already negated
   logic                        pilot_in;
-  logic                        turn_valid;
-  logic                        turn_ref;
-  logic [PILOT_COUNT_BITS-1:0] turn_count;
-  logic signed [17:0]          turn_ic_low;
-  logic signed [17:0]          turn_ic_high;
-  logic signed [17:0]          turn_qs_low;
-  logic signed [17:0]          turn_qs_high;
-  logic signed [17:0]          turn_qc_low;
-  logic signed [17:0]          turn_qc_high;
-  logic signed [17:0]          turn_is_low;
-  logic signed [17:0]          turn_is_high;
+  logic                        arrive_valid;
+  logic [PILOT_COUNT_BITS-1:0] arrive_count;
+  logic signed [12:0]          arrive_i;
+  logic signed [12:0]          arrive_q;
+  logic signed [11:0]          arrive_cos;
+  logic signed [11:0]          arrive_sin;
 
   assign pilot_in = rx_valid & rx_scattered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= pilot_in;
+    end
+  end
+
+  logic arrive_clk;
+
+  ofdmrx_clock_gate u_arrive_gate (
+    .clk       (clk),
+    .enable    (pilot_in),
+    .scan_en   (scan_en),
+    .gated_clk (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    arrive_count <= rx_count;
+    arrive_i <= rx_ref ? -13'(signed'(rx_i)) : 13'(signed'(rx_i));
+    arrive_q <= rx_ref ? -13'(signed'(rx_q)) : 13'(signed'(rx_q));
+    arrive_cos <= rot_cos;
+    arrive_sin <= rot_sin;
+  end
+
+  // Rotation, stage 1: products on the 6-bit halves of the phasor
+  logic                        turn_valid;
+  logic [PILOT_COUNT_BITS-1:0] turn_count;
+  logic signed [18:0]          turn_ic_low;
+  logic signed [18:0]          turn_ic_high;
+  logic signed [18:0]          turn_qs_low;
+  logic signed [18:0]          turn_qs_high;
+  logic signed [18:0]          turn_qc_low;
+  logic signed [18:0]          turn_qc_high;
+  logic signed [18:0]          turn_is_low;
+  logic signed [18:0]          turn_is_high;
 
   logic turn_clk;
 
   ofdmrx_clock_gate u_turn_gate (
     .clk       (clk),
-    .enable    (pilot_in),
+    .enable    (arrive_valid),
     .scan_en   (scan_en),
     .gated_clk (turn_clk)
   );
 
   always_ff @(posedge turn_clk) begin
-    turn_ref <= rx_ref;
-    turn_count <= rx_count;
-    turn_ic_low <= 18'($signed(rx_i) * $signed({1'b0, rot_cos[5:0]}));
-    turn_ic_high <= 18'($signed(rx_i) * $signed(rot_cos[11:6]));
-    turn_qs_low <= 18'($signed(rx_q) * $signed({1'b0, rot_sin[5:0]}));
-    turn_qs_high <= 18'($signed(rx_q) * $signed(rot_sin[11:6]));
-    turn_qc_low <= 18'($signed(rx_q) * $signed({1'b0, rot_cos[5:0]}));
-    turn_qc_high <= 18'($signed(rx_q) * $signed(rot_cos[11:6]));
-    turn_is_low <= 18'($signed(rx_i) * $signed({1'b0, rot_sin[5:0]}));
-    turn_is_high <= 18'($signed(rx_i) * $signed(rot_sin[11:6]));
+    turn_count <= arrive_count;
+    turn_ic_low <= 19'(arrive_i * $signed({1'b0, arrive_cos[5:0]}));
+    turn_ic_high <= 19'(arrive_i * $signed(arrive_cos[11:6]));
+    turn_qs_low <= 19'(arrive_q * $signed({1'b0, arrive_sin[5:0]}));
+    turn_qs_high <= 19'(arrive_q * $signed(arrive_sin[11:6]));
+    turn_qc_low <= 19'(arrive_q * $signed({1'b0, arrive_cos[5:0]}));
+    turn_qc_high <= 19'(arrive_q * $signed(arrive_cos[11:6]));
+    turn_is_low <= 19'(arrive_i * $signed({1'b0, arrive_sin[5:0]}));
+    turn_is_high <= 19'(arrive_i * $signed(arrive_sin[11:6]));
   end
 
-  // Rotation, stage 2: Y I c + Y Q s and Y Q c - Y I s
+  // Rotation, stage 2: pair sums, the low ones with the rounding constant
   logic                        sum_valid;
-  logic                        sum_ref;
   logic [PILOT_COUNT_BITS-1:0] sum_count;
-  logic signed [24:0]          sum_i;
-  logic signed [24:0]          sum_q;
+  logic signed [19:0]          sum_i_high;
+  logic signed [19:0]          sum_i_low;
+  logic signed [19:0]          sum_q_high;
+  logic signed [19:0]          sum_q_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      turn_valid <= pilot_in;
+      turn_valid <= arrive_valid;
       sum_valid <= turn_valid;
     end
   end
@@ -108,22 +141,25 @@ module ofdmrx_chest
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_ref <= turn_ref;
     sum_count <= turn_count;
-    sum_i <= ((25'(turn_ic_high) + 25'(turn_qs_high)) <<< 6) + 25'(turn_ic_low) + 25'(turn_qs_low);
-    sum_q <= ((25'(turn_qc_high) - 25'(turn_is_high)) <<< 6) + 25'(turn_qc_low) - 25'(turn_is_low);
+    sum_i_high <= 20'(turn_ic_high) + 20'(turn_qs_high);
+    sum_i_low <= 20'(turn_ic_low) + 20'(turn_qs_low) + 20'sd512;
+    sum_q_high <= 20'(turn_qc_high) - 20'(turn_is_high);
+    sum_q_low <= 20'(turn_qc_low) - 20'(turn_is_low) + 20'sd512;
   end
 
-  // Rotation, stage 3: reference sign and rounding, into the history
-  logic signed [24:0] signed_i;
-  logic signed [24:0] signed_q;
+  // Rotation, stage 3: high and low halves together, rounded into the history.
+  // The high sum sits six bits up, so we add only the low sum's upper bits to
+  // it, which gives the same bits above the rounding point.
+  logic signed [20:0] joined_i;
+  logic signed [20:0] joined_q;
   logic signed [12:0] rotated_i;
   logic signed [12:0] rotated_q;
 
-  assign signed_i = sum_ref ? -sum_i : sum_i;
-  assign signed_q = sum_ref ? -sum_q : sum_q;
-  assign rotated_i = 13'((signed_i + 25'sd512) >>> 10);
-  assign rotated_q = 13'((signed_q + 25'sd512) >>> 10);
+  assign joined_i = 21'(sum_i_high) + 21'($signed(sum_i_low[19:6]));
+  assign joined_q = 21'(sum_q_high) + 21'($signed(sum_q_low[19:6]));
+  assign rotated_i = 13'(joined_i >>> 4);
+  assign rotated_q = 13'(joined_q >>> 4);
 
   logic [25:0] history [HISTORY_DEPTH];
 
@@ -226,22 +262,106 @@ module ofdmrx_chest
     end
   end
 
-  // Stage 2: coefficient times pilot, split on the 6-bit halves of the coefficient
+  // Stages 2 and 3: the window waits for its coefficients, which the register
+  // file returns two cycles after the row and which we register here again
+  logic        hold_valid;
+  logic        hold_pilot;
+  logic        hold_blend;
+  logic        hold_use;
+  logic [9:0]  hold_k;
+  logic [25:0] hold_window [N];
+  logic        align_valid;
+  logic        align_pilot;
+  logic        align_blend;
+  logic        align_use;
+  logic [9:0]  align_k;
+  logic [25:0] align_window [N];
+  logic [N*12-1:0] coef;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      align_valid <= 1'b0;
+    end else begin
+      hold_valid <= read_valid;
+      align_valid <= hold_valid;
+    end
+  end
+
+  logic hold_clk;
+  logic hold_data_clk;
+  logic align_clk;
+  logic align_data_clk;
+
+  ofdmrx_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  ofdmrx_clock_gate u_hold_data_gate (
+    .clk       (clk),
+    .enable    (read_valid & read_pilot),
+    .scan_en   (scan_en),
+    .gated_clk (hold_data_clk)
+  );
+
+  ofdmrx_clock_gate u_align_gate (
+    .clk       (clk),
+    .enable    (hold_valid),
+    .scan_en   (scan_en),
+    .gated_clk (align_clk)
+  );
+
+  ofdmrx_clock_gate u_align_data_gate (
+    .clk       (clk),
+    .enable    (hold_valid & hold_pilot),
+    .scan_en   (scan_en),
+    .gated_clk (align_data_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_pilot <= read_pilot;
+    hold_blend <= read_blend;
+    hold_use <= read_use;
+    hold_k <= read_k;
+  end
+
+  always_ff @(posedge hold_data_clk) begin
+    hold_window <= read_window;
+  end
+
+  always_ff @(posedge align_clk) begin
+    align_pilot <= hold_pilot;
+    align_blend <= hold_blend;
+    align_use <= hold_use;
+    align_k <= hold_k;
+  end
+
+  always_ff @(posedge align_data_clk) begin
+    align_window <= hold_window;
+    coef <= coef_taps;
+  end
+
+  function automatic logic signed [4:0] piece(input logic [11:0] value, input int index);
+    return index == 2 ? 5'($signed(value[11:8])) : $signed({1'b0, value[4*index +: 4]});
+  endfunction
+
+  // Stage 4: coefficient times pilot, on 4-bit pieces of the coefficient
   logic                    product_valid;
   logic                    product_pilot;
   logic                    product_blend;
   logic                    product_use;
   logic [9:0]              product_k;
-  logic signed [19:0]      product_i_low [N];
-  logic signed [19:0]      product_i_high [N];
-  logic signed [19:0]      product_q_low [N];
-  logic signed [19:0]      product_q_high [N];
+  logic signed [17:0]      product_i [N][3];
+  logic signed [17:0]      product_q [N][3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= read_valid;
+      product_valid <= align_valid;
     end
   end
 
@@ -250,60 +370,54 @@ module ofdmrx_chest
 
   ofdmrx_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (read_valid),
+    .enable    (align_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   ofdmrx_clock_gate u_product_data_gate (
     .clk       (clk),
-    .enable    (read_valid & read_pilot),
+    .enable    (align_valid & align_pilot),
     .scan_en   (scan_en),
     .gated_clk (product_data_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_pilot <= read_pilot;
-    product_blend <= read_blend;
-    product_use <= read_use;
-    product_k <= read_k;
+    product_pilot <= align_pilot;
+    product_blend <= align_blend;
+    product_use <= align_use;
+    product_k <= align_k;
   end
 
   always_ff @(posedge product_data_clk) begin
     for (int i = 0; i < N; i++) begin
-      product_i_low[i] <= 20'($signed(read_window[i][12:0]) * $signed({1'b0, coef_taps[12*i +: 6]}));
-      product_i_high[i] <= 20'($signed(read_window[i][12:0]) * $signed(coef_taps[12*i+6 +: 6]));
-      product_q_low[i] <= 20'($signed(read_window[i][25:13]) * $signed({1'b0, coef_taps[12*i +: 6]}));
-      product_q_high[i] <= 20'($signed(read_window[i][25:13]) * $signed(coef_taps[12*i+6 +: 6]));
+      for (int p = 0; p < 3; p++) begin
+        product_i[i][p] <= 18'($signed(align_window[i][12:0]) * piece(coef[12*i +: 12], p));
+        product_q[i][p] <= 18'($signed(align_window[i][25:13]) * piece(coef[12*i +: 12], p));
+      end
     end
   end
 
-  // Stage 3: sum over the taps, low and high halves apart
+  // Stage 5: sum over the taps, one a piece
   logic               total_valid;
   logic               total_pilot;
   logic               total_blend;
   logic               total_use;
   logic [9:0]         total_k;
-  logic signed [22:0] total_i_low;
-  logic signed [22:0] total_i_high;
-  logic signed [22:0] total_q_low;
-  logic signed [22:0] total_q_high;
+  logic signed [20:0] total_i [3];
+  logic signed [20:0] total_q [3];
 
-  logic signed [22:0] add_i_low;
-  logic signed [22:0] add_i_high;
-  logic signed [22:0] add_q_low;
-  logic signed [22:0] add_q_high;
+  logic signed [20:0] add_i [3];
+  logic signed [20:0] add_q [3];
 
   always_comb begin
-    add_i_low = '0;
-    add_i_high = '0;
-    add_q_low = '0;
-    add_q_high = '0;
-    for (int i = 0; i < N; i++) begin
-      add_i_low = add_i_low + 23'(product_i_low[i]);
-      add_i_high = add_i_high + 23'(product_i_high[i]);
-      add_q_low = add_q_low + 23'(product_q_low[i]);
-      add_q_high = add_q_high + 23'(product_q_high[i]);
+    for (int p = 0; p < 3; p++) begin
+      add_i[p] = '0;
+      add_q[p] = '0;
+      for (int i = 0; i < N; i++) begin
+        add_i[p] = add_i[p] + 21'(product_i[i][p]);
+        add_q[p] = add_q[p] + 21'(product_q[i][p]);
+      end
     end
   end
 
@@ -340,13 +454,11 @@ module ofdmrx_chest
   end
 
   always_ff @(posedge total_data_clk) begin
-    total_i_low <= add_i_low;
-    total_i_high <= add_i_high;
-    total_q_low <= add_q_low;
-    total_q_high <= add_q_high;
+    total_i <= add_i;
+    total_q <= add_q;
   end
 
-  // Estimate memory, read from stage 2 and written from the output stage
+  // Estimate memory, read from stage 4 and written from the output stage
   logic        write_enable;
   logic [9:0]  h_k;
   logic        h_pilot;
@@ -364,11 +476,26 @@ module ofdmrx_chest
     .read_data     (stored)
   );
 
-  // Stage 4: round and saturate the interpolation
-  function automatic logic signed [15:0] interpolate(input logic signed [22:0] low,
-                                                     input logic signed [22:0] high);
+  // Stage 6: round and saturate the interpolation
+  // The pieces and the rounding constant go through two rows of full adders
+  // before the carry adder
+  function automatic logic signed [15:0] interpolate(input logic signed [20:0] total [3]);
+    logic [29:0]        first;
+    logic [29:0]        second;
+    logic [29:0]        third;
+    logic [29:0]        sum_1;
+    logic [29:0]        carry_1;
+    logic [29:0]        sum_2;
+    logic [29:0]        carry_2;
     logic signed [19:0] rounded;
-    rounded = 20'(((30'(high) <<< 6) + 30'(low) + 30'sd512) >>> 10);
+    first = 30'(total[2]) <<< 8;
+    second = 30'(total[1]) <<< 4;
+    third = 30'(total[0]);
+    sum_1 = first ^ second ^ third;
+    carry_1 = ((first & second) | (first & third) | (second & third)) << 1;
+    sum_2 = sum_1 ^ carry_1 ^ 30'd512;
+    carry_2 = ((sum_1 & carry_1) | ((sum_1 | carry_1) & 30'd512)) << 1;
+    rounded = 20'($signed(sum_2 + carry_2) >>> 10);
     if (rounded > 20'sd32767) begin
       return 16'sh7fff;
     end else if (rounded < -20'sd32768) begin
@@ -419,20 +546,34 @@ module ofdmrx_chest
   end
 
   always_ff @(posedge fresh_data_clk) begin
-    fresh_i <= interpolate(total_i_low, total_i_high);
-    fresh_q <= interpolate(total_q_low, total_q_high);
+    fresh_i <= interpolate(total_i);
+    fresh_q <= interpolate(total_q);
   end
 
-  // Stage 5: time smoothing, difference with its rounding constant
+  // Stage 7: time smoothing, difference with its rounding constant
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
   logic [2:0]         alpha_now;
   logic signed [17:0] half;
 
+  // Local copy of the smoothing factor and its rounding constant. Alpha is
+  // static and changes only while the block is idle, so the copy a cycle or
+  // two behind gives exactly the same estimates.
+  logic [2:0] alpha;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha <= '0;
+      half <= '0;
+    end else begin
+      alpha <= cfg_alpha;
+      half <= alpha == 3'd0 ? 18'sd0 : 18'sd1 <<< (alpha - 3'd1);
+    end
+  end
+
   assign old_i = stored[15:0];
   assign old_q = stored[31:16];
-  assign alpha_now = fresh_blend ? cfg_alpha : 3'd0;
-  assign half = alpha_now == 3'd0 ? 18'sd0 : 18'sd1 <<< (alpha_now - 3'd1);
+  assign alpha_now = fresh_blend ? alpha : 3'd0;
 
   logic               blend_valid;
   logic               blend_pilot;
@@ -485,7 +626,7 @@ module ofdmrx_chest
     end
   end
 
-  // Stage 6: new estimate, written back in pilot symbols
+  // Stage 8: new estimate, written back in pilot symbols
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h_valid <= 1'b0;

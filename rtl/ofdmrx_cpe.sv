@@ -104,8 +104,11 @@ module ofdmrx_cpe
   end
 
   // Sequencer
+  // Each iteration takes two cycles, the shift in the first and the add in
+  // the second, since the barrel shift and the 20-bit add do not fit in one.
   state_t     state;
   logic [3:0] step;
+  logic       adding;
   logic       vectoring;
   logic       second;
 
@@ -113,6 +116,7 @@ module ofdmrx_cpe
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
+      adding <= 1'b0;
       vectoring <= 1'b0;
       second <= 1'b0;
     end else begin
@@ -121,13 +125,17 @@ module ofdmrx_cpe
           if (commit) begin
             state <= ITERATE;
             step <= '0;
+            adding <= 1'b0;
             vectoring <= 1'b1;
           end
         end
         ITERATE: begin
-          step <= step + 4'd1;
-          if (step == 4'd13)
-            state <= vectoring ? ERROR : FINISH;
+          adding <= !adding;
+          if (adding) begin
+            step <= step + 4'd1;
+            if (step == 4'd13)
+              state <= vectoring ? ERROR : FINISH;
+          end
         end
         ERROR:
           state <= UPDATE;
@@ -136,6 +144,7 @@ module ofdmrx_cpe
         LOAD: begin
           state <= ITERATE;
           step <= '0;
+          adding <= 1'b0;
           vectoring <= 1'b0;
         end
         FINISH: begin
@@ -156,21 +165,43 @@ module ofdmrx_cpe
   logic [15:0]        angle;
   logic               negate;
   logic               turn_left;
+  logic signed [19:0] x_shifted;
+  logic signed [19:0] y_shifted;
   logic signed [19:0] x_step;
   logic signed [19:0] y_step;
+  logic [15:0]        angle_step;
   logic [15:0]        phase;
   logic               folded;
+  logic               clk_shift;
   logic               clk_cordic;
 
   assign turn_left = vectoring ? y[19] : !angle[15];
-  assign x_step = x >>> step;
-  assign y_step = y >>> step;
   assign phase = second ? st_theta + {st_omega[14:0], 1'b0} : st_theta;
   assign folded = phase[15] ^ phase[14];
 
+  // Shift cycle
+  // We also take the direction here and store the signed steps, so the add
+  // cycle is a plain sum. x, y and angle hold still during this cycle.
+  assign x_shifted = x >>> step;
+  assign y_shifted = y >>> step;
+
+  ofdmrx_clock_gate u_gate_shift (
+    .clk       (clk),
+    .enable    (state == ITERATE && !adding),
+    .scan_en   (scan_en),
+    .gated_clk (clk_shift)
+  );
+
+  always_ff @(posedge clk_shift) begin
+    x_step <= turn_left ? -y_shifted : y_shifted;
+    y_step <= turn_left ? x_shifted : -x_shifted;
+    angle_step <= turn_left ? -ANGLES[step] : ANGLES[step];
+  end
+
+  // Add cycle, or the start of a pass
   ofdmrx_clock_gate u_gate_cordic (
     .clk       (clk),
-    .enable    ((state == IDLE && commit) || state == ITERATE || state == LOAD),
+    .enable    ((state == IDLE && commit) || (state == ITERATE && adding) || state == LOAD),
     .scan_en   (scan_en),
     .gated_clk (clk_cordic)
   );
@@ -185,14 +216,10 @@ module ofdmrx_cpe
       y <= '0;
       angle <= {phase[15] ^ folded, phase[14:0]};
       negate <= folded;
-    end else if (turn_left) begin
-      x <= x - y_step;
-      y <= y + x_step;
-      angle <= angle - ANGLES[step];
     end else begin
-      x <= x + y_step;
-      y <= y - x_step;
-      angle <= angle + ANGLES[step];
+      x <= x + x_step;
+      y <= y + y_step;
+      angle <= angle + angle_step;
     end
   end
 
@@ -293,8 +320,20 @@ module ofdmrx_cpe
 
   assign pred_cos = table_pred_cos[pred_slot];
   assign pred_sin = table_pred_sin[pred_slot];
-  assign theta_cos = table_theta_cos[buf_slot];
-  assign theta_sin = table_theta_sin[buf_slot];
+
+  // Derotator phasor
+  // buf_slot runs two cycles ahead of the entry, as the phasor passes this
+  // register and a local copy in the derotator. A row is never rewritten
+  // during a burst of its slot, so the earlier read sees the same value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta_cos <= UNIT;
+      theta_sin <= '0;
+    end else begin
+      theta_cos <= table_theta_cos[buf_slot];
+      theta_sin <= table_theta_sin[buf_slot];
+    end
+  end
 
   // Update time
   /* verilator lint_off TICKCOUNT */

@@ -65,7 +65,7 @@ module ofdmrx_delay
   localparam int CARRY_BITS = 5 + 10 + 8 + 48;
 
   // Cycles from the window outputs to the estimators' H, matched in the carry pipeline
-  localparam int CHEST_STAGES = 6;
+  localparam int CHEST_STAGES = 8;
 
   localparam logic [9:0] LAST_K = 10'(SUBCARRIERS - 1);
 
@@ -77,6 +77,21 @@ module ofdmrx_delay
                                                     input logic [POINTER_BITS-1:0] from);
     return to >= from ? {1'b0, to - from} : (POINTER_BITS + 1)'(DEPTH) - {1'b0, from - to};
   endfunction
+
+  // Local copy of the pilot spacing. It is static and changes only while the
+  // block is idle, so a copy one or two cycles late behaves exactly the same.
+  logic [3:0] spacing;
+  logic [3:0] spacing_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spacing <= '0;
+      spacing_last <= '0;
+    end else begin
+      spacing <= cfg_spacing;
+      spacing_last <= spacing - 4'd1;
+    end
+  end
 
   // Arrival side
   logic       current_tag;
@@ -125,7 +140,7 @@ module ofdmrx_delay
 
     always_ff @(posedge bank_clk) begin
       pilot <= rx_pilot;
-      phase <= rx_offset == 4'd0 ? 4'd0 : cfg_spacing - rx_offset;
+      phase <= rx_offset == 4'd0 ? 4'd0 : spacing - rx_offset;
       leading <= rx_offset != 4'd0;
       symbol <= rx_symbol;
       base <= rx_count;
@@ -152,6 +167,8 @@ module ofdmrx_delay
   logic                head_first;
   logic                head_tag;
   logic [47:0]         head_samples;
+  logic                row_first;
+  logic                row_tag;
 
   logic       empty;
   logic       head_current;
@@ -162,7 +179,7 @@ module ofdmrx_delay
   logic       pop;
   logic       all_short;
 
-  assign {head_cp, head_first, head_tag, head_samples} = head;
+  assign {head_cp, row_first, row_tag, head_samples} = head;
 
   assign empty = count == '0;
   assign head_current = head_tag == current_tag;
@@ -231,6 +248,40 @@ module ofdmrx_delay
 
   assign head = rows[read_pointer];
 
+  // Head flags, a register copy of the head row's first and tag bits. They
+  // decide the release, and reading them through the row multiplexer made
+  // the release too slow, so we load the copy from the row that will be the
+  // head in the next cycle, or from the arriving subcarrier if it is written there.
+  logic [1:0]              row_flags [DEPTH];
+  logic [1:0]              arriving_flags;
+  logic [POINTER_BITS-1:0] read_step;
+  logic [1:0]              flags_stay;
+  logic [1:0]              flags_step;
+
+  for (genvar r = 0; r < DEPTH; r++) begin : g_flags
+    assign row_flags[r] = rows[r][49:48];
+  end
+
+  assign arriving_flags = {rx_first, current_tag};
+  assign read_step = step_pointer(read_pointer);
+  assign flags_stay = rx_valid && push_pointer == read_pointer ? arriving_flags : row_flags[read_pointer];
+  assign flags_step = rx_valid && push_pointer == read_step ? arriving_flags : row_flags[read_step];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_first <= 1'b0;
+      head_tag <= 1'b0;
+    end else begin
+      {head_first, head_tag} <= pop ? flags_step : flags_stay;
+    end
+  end
+
+  // The copy must always match the row it stands for
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) empty || {head_first, head_tag} == {row_first, row_tag})
+    else $error("delay line head flags out of step");
+  /* verilator lint_on SYNCASYNCNET */
+
   // Position of the leaving subcarrier
   logic              [9:0]  next_k;
   logic              [3:0]  next_phase;
@@ -249,9 +300,9 @@ module ofdmrx_delay
   assign phase_now = head_first ? bank_phase[head_tag] : next_phase;
   assign j0_now = !head_first ? next_j0 : bank_leading[head_tag] ? -10'sd1 : 10'sd0;
   assign prbs_now = head_first ? cfg_seed : prbs;
-  assign wrap = phase_now == cfg_spacing - 4'd1;
+  assign wrap = phase_now == spacing_last;
   assign j0_after = j0_now + (wrap ? 10'sd1 : 10'sd0);
-  assign low_after = 11'(next_j0) + (next_phase == cfg_spacing - 4'd1 ? 11'sd1 : 11'sd0) - 11'(F);
+  assign low_after = 11'(next_j0) + (next_phase == spacing_last ? 11'sd1 : 11'sd0) - 11'(F);
 
   logic position_clk;
 
@@ -377,7 +428,7 @@ module ofdmrx_delay
   );
 
   always_ff @(posedge window_clk) begin
-    coef_row <= COEF_ROW_BITS'(8'(clamp_shift) * $signed({4'd0, cfg_spacing}) + $signed({4'd0, clamp_phase}) + 8'sd11);
+    coef_row <= COEF_ROW_BITS'(8'(clamp_shift) * $signed({4'd0, spacing}) + $signed({4'd0, clamp_phase}) + 8'sd11);
     window_index <= clamp_index;
     window_carry <= clamp_carry;
   end

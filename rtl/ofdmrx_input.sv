@@ -96,6 +96,65 @@ module ofdmrx_input
     pin_ant1_q <= sc_ant1_q;
   end
 
+  // Second input stage. The pin registers sit at the die edge, far from the
+  // framing logic and its wide fan-out, so we take every pin one cycle later
+  // through registers placed with that logic.
+  logic        in_valid;
+  logic        in_sos;
+  logic        in_pilot;
+  logic [11:0] in_ant0_i;
+  logic [11:0] in_ant0_q;
+  logic [11:0] in_ant1_i;
+  logic [11:0] in_ant1_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_sos <= 1'b0;
+      in_pilot <= 1'b0;
+    end else begin
+      in_valid <= pin_valid;
+      in_sos <= pin_sos;
+      in_pilot <= pin_pilot;
+    end
+  end
+
+  logic in_clk;
+
+  ofdmrx_clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (pin_valid),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_ant0_i <= pin_ant0_i;
+    in_ant0_q <= pin_ant0_q;
+    in_ant1_i <= pin_ant1_i;
+    in_ant1_q <= pin_ant1_q;
+  end
+
+  // Load pulses and the live delay register, one cycle late like the pins,
+  // so the framing sees them as it did one stage earlier
+  logic        symnum_load;
+  logic        pilot_load;
+  logic [12:0] delay_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symnum_load <= 1'b0;
+      pilot_load <= 1'b0;
+    end else begin
+      symnum_load <= cfg_symnum_load;
+      pilot_load <= cfg_pilot_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_value <= cfg_delay;
+  end
+
   // Cycle counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,8 +176,8 @@ module ofdmrx_input
   logic cut_short;
   logic complete;
 
-  assign start = pin_valid & pin_sos;
-  assign follow = pin_valid & ~pin_sos & open;
+  assign start = in_valid & in_sos;
+  assign follow = in_valid & ~in_sos & open;
   assign accept = start | follow;
   assign cut_short = start & open;
   assign complete = follow & (next_k == LAST_K);
@@ -145,7 +204,7 @@ module ofdmrx_input
     if (!rst_n) begin
       number <= '0;
       finished <= 1'b0;
-    end else if (cfg_symnum_load) begin
+    end else if (symnum_load) begin
       number <= cfg_symnum;
       finished <= 1'b0;
     end else if (start) begin
@@ -167,7 +226,7 @@ module ofdmrx_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
-    end else if (cfg_pilot_load) begin
+    end else if (pilot_load) begin
       offset <= cfg_offset;
     end else if (complete && sym_pilot) begin
       offset <= offset_sum >= {1'b0, cfg_spacing} ? 4'(offset_sum - {1'b0, cfg_spacing}) : offset_sum[3:0];
@@ -189,14 +248,14 @@ module ofdmrx_input
       sym_pilot <= 1'b0;
       sym_offset <= '0;
     end else if (start) begin
-      sym_pilot <= pin_pilot;
+      sym_pilot <= in_pilot;
       sym_offset <= offset;
     end
   end
 
   always_ff @(posedge symbol_clk) begin
-    sym_start <= cycle_count - 16'd1;
-    sym_delay <= cfg_delay;
+    sym_start <= cycle_count - 16'd2;
+    sym_delay <= delay_value;
   end
 
   assign sym_number = number;
@@ -209,8 +268,8 @@ module ofdmrx_input
   logic [3:0] phase_now;
   logic       pilot_now;
 
-  assign phase_now = !pin_sos ? phase : offset == 4'd0 ? 4'd0 : cfg_spacing - offset;
-  assign pilot_now = pin_sos ? pin_pilot : sym_pilot;
+  assign phase_now = !in_sos ? phase : offset == 4'd0 ? 4'd0 : cfg_spacing - offset;
+  assign pilot_now = in_sos ? in_pilot : sym_pilot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,7 +297,7 @@ module ofdmrx_input
   logic [10:0] prbs;
   logic [10:0] prbs_now;
 
-  assign prbs_now = pin_sos ? cfg_seed : prbs;
+  assign prbs_now = in_sos ? cfg_seed : prbs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,7 +311,7 @@ module ofdmrx_input
   logic [9:0]              k_now;
   logic [CONT_PILOTS-1:0]  cp_hit;
 
-  assign k_now = pin_sos ? 10'd0 : next_k;
+  assign k_now = in_sos ? 10'd0 : next_k;
 
   always_comb begin
     for (int i = 0; i < CONT_PILOTS; i++) begin
@@ -295,10 +354,10 @@ module ofdmrx_input
   );
 
   always_ff @(posedge sample_clk) begin
-    rx_ant0_i <= pin_ant0_i;
-    rx_ant0_q <= pin_ant0_q;
-    rx_ant1_i <= pin_ant1_i;
-    rx_ant1_q <= pin_ant1_q;
+    rx_ant0_i <= in_ant0_i;
+    rx_ant0_q <= in_ant0_q;
+    rx_ant1_i <= in_ant1_i;
+    rx_ant1_q <= in_ant1_q;
   end
 
   // Predicted phasor, taken at the start of a pilot symbol
@@ -306,7 +365,7 @@ module ofdmrx_input
 
   ofdmrx_clock_gate u_phasor_gate (
     .clk       (clk),
-    .enable    (start & pin_pilot),
+    .enable    (start & in_pilot),
     .scan_en   (scan_en),
     .gated_clk (phasor_clk)
   );
@@ -326,8 +385,8 @@ module ofdmrx_input
     end else begin
       sym_done <= complete;
       ev_short <= cut_short;
-      ev_long <= pin_valid & ~pin_sos & ~open & framed;
-      ev_unframed <= pin_valid & ~pin_sos & ~framed;
+      ev_long <= in_valid & ~in_sos & ~open & framed;
+      ev_unframed <= in_valid & ~in_sos & ~framed;
     end
   end
 

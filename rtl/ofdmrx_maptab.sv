@@ -189,33 +189,51 @@ module ofdmrx_maptab
   logic [1:0]           head;
   logic [2:0]           pending;
   logic                 swap;
-  logic [7:0]           swap_symbol;
   logic [3:0]           behind;
   logic [2:0]           removed;
   logic [1:0]           tail;
   logic [1:0]           newest;
   logic                 accept;
+  logic                 full;
 
   assign tail = head + pending[1:0];
   assign newest = tail - 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       swap <= 1'b0;
-      swap_symbol <= '0;
-    end else begin
+    else
       swap <= burst_start;
-      if (burst_start)
-        swap_symbol <= burst_symbol;
-    end
   end
 
   // Queue position p is at or behind the burst's symbol
-  for (genvar p = 0; p < PENDING_MAPS; p++) begin : g_behind
-    logic [7:0] distance;
+  // We compare every row with the burst's symbol in the cycle of the
+  // burst-start pulse and register the outcome for the swap. A row written
+  // in that cycle is compared with the map being written. When the checks
+  // reject that map, the row lies outside the pending ones and its flag is
+  // never looked at.
+  logic row_behind [PENDING_MAPS];
 
-    assign distance = swap_symbol - row_number[head + 2'(p)];
-    assign behind[p] = swap && 3'(p) < pending && distance < 8'd128;
+  for (genvar r = 0; r < PENDING_MAPS; r++) begin : g_distance
+    logic [7:0] number;
+    logic [7:0] distance;
+    logic       at_or_behind;
+
+    assign number = complete && !full && tail == 2'(r) ? map_number : row_number[r];
+    assign distance = burst_symbol - number;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        at_or_behind <= 1'b0;
+      else
+        at_or_behind <= distance < 8'd128;
+    end
+
+    assign row_behind[r] = at_or_behind;
+  end
+
+  for (genvar p = 0; p < PENDING_MAPS; p++) begin : g_behind
+    assign behind[p] = swap && 3'(p) < pending && row_behind[head + 2'(p)];
   end
 
   always_comb begin
@@ -237,7 +255,6 @@ module ofdmrx_maptab
   logic       late;
   logic       early;
   logic       order;
-  logic       full;
 
   assign ahead = map_number - next_symbol;
   assign after_newest = map_number - row_number[newest];

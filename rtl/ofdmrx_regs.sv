@@ -401,10 +401,18 @@ module ofdmrx_regs
     end
   end
 
-  // Coefficient read port
+  // Coefficient read port. The row comes from across the die and selects in
+  // every row, so we register it here first and the taps of a row come out
+  // two cycles after it.
+  logic [COEF_ROW_BITS-1:0] coef_select;
+
   always_ff @(posedge clk) begin
-    if (coef_row < COEF_ROW_BITS'(COEF_ROWS)) begin
-      coef_taps <= coef_table[coef_row];
+    coef_select <= coef_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_select < COEF_ROW_BITS'(COEF_ROWS)) begin
+      coef_taps <= coef_table[coef_select];
     end else begin
       coef_taps <= '0;
     end

@@ -125,57 +125,86 @@ module ofdmrx_symbuf
   // cycles ahead of its first LLR at the pins, and the symbol's record. We
   // keep the record with the entry rather than with the slot, because with
   // LLR_DELAY above 4P symbol n + 4 completes before the burst of n starts.
-  logic [15:0] fifo_time [FIFO_DEPTH];
   logic [7:0]  fifo_number [FIFO_DEPTH];
   logic        fifo_pilot [FIFO_DEPTH];
   logic [3:0]  fifo_offset [FIFO_DEPTH];
+  logic        fifo_hit [FIFO_DEPTH];
+  logic        fifo_late [FIFO_DEPTH];
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [2:0]  fifo_count;
-  logic [15:0] head_time;
+  logic        fifo_empty;
   logic [1:0]  head_slot;
-  logic [15:0] waited;
+  logic [15:0] new_time;
+  logic [15:0] new_waited;
   logic        push;
   logic        due;
   logic        overdue;
   logic        pop;
   logic        full_drop;
 
-  assign head_time = fifo_time[fifo_head];
+  assign fifo_empty = fifo_count == 0;
   assign head_slot = fifo_number[fifo_head][1:0];
-  assign waited = cycle_count - head_time;
-  assign due = fifo_count != 0 && waited == 0;
+  assign due = !fifo_empty && fifo_hit[fifo_head];
 
   // A head whose time has already passed was due before the burst ahead of
   // it started, or was pushed too late. We drop it at once rather than let
   // it wait for the counter to wrap.
-  assign overdue = fifo_count != 0 && waited != 0 && !waited[15];
+  assign overdue = !fifo_empty && fifo_late[fifo_head];
   assign pop = due | overdue;
   assign push = sym_done && (fifo_count != 3'(FIFO_DEPTH) || pop);
   assign full_drop = sym_done && fifo_count == 3'(FIFO_DEPTH) && !pop;
 
+  // Entry times against the cycle count
+  // We compare every entry with the count of the next cycle and register
+  // the outcome, so the head needs only a one-bit select. This relies on
+  // cycle_count running freely, reset together with this block. An entry
+  // written in this cycle is compared from the inputs it is written with.
+  assign new_time = sym_start + 16'(sym_delay) - 16'(READ_LEAD);
+  assign new_waited = cycle_count + 16'(READ_LEAD + 1) - sym_start - 16'(sym_delay);
+
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
     logic        clk_entry;
+    logic        write;
     logic [15:0] start_time;
     logic [7:0]  number;
     logic        pilot;
     logic [3:0]  offset;
+    logic [15:0] old_waited;
+    logic [15:0] waited;
+    logic        hit;
+    logic        late;
+
+    assign write = push && fifo_tail == 2'(e);
+    assign old_waited = cycle_count + 16'd1 - start_time;
+    assign waited = write ? new_waited : old_waited;
 
     ofdmrx_clock_gate u_gate_entry (
       .clk       (clk),
-      .enable    (push && fifo_tail == 2'(e)),
+      .enable    (write),
       .scan_en   (scan_en),
       .gated_clk (clk_entry)
     );
 
     always_ff @(posedge clk_entry) begin
-      start_time <= sym_start + 16'(sym_delay) - 16'(READ_LEAD);
+      start_time <= new_time;
       number <= sym_number;
       pilot <= sym_pilot;
       offset <= sym_offset;
     end
 
-    assign fifo_time[e] = start_time;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hit <= 1'b0;
+        late <= 1'b0;
+      end else begin
+        hit <= waited == 0;
+        late <= waited != 0 && !waited[15];
+      end
+    end
+
+    assign fifo_hit[e] = hit;
+    assign fifo_late[e] = late;
     assign fifo_number[e] = number;
     assign fifo_pilot[e] = pilot;
     assign fifo_offset[e] = offset;
@@ -343,6 +372,10 @@ module ofdmrx_symbuf
 
   assign lookup_group = wrapper_index[9:4];
 
+  // The phasor of the slot goes through a register in the phase tracker and
+  // another in the derotator, so buf_slot leads the entry by two cycles.
+  assign buf_slot = macro_slot;
+
   // Slot multiplexer
   logic        first_entry;
   logic [31:0] entry;
@@ -378,7 +411,6 @@ module ofdmrx_symbuf
 
   always_ff @(posedge clk_mux) begin
     buf_index <= wrapper_index;
-    buf_slot <= wrapper_slot;
     buf_z_i <= entry[11:0];
     buf_z_q <= entry[23:12];
     buf_gain <= entry[31:24];

@@ -115,33 +115,57 @@ module ofdmrx_est_ram (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Read register, loaded only in the cycle after a read
+  // Read registers, one a macro, each loaded only in the cycle after a read
+  // of its half. The multiplexer comes after them, so the macro output goes
+  // straight into a flop, and its select follows the loads so the read data
+  // holds its value on idle cycles.
   logic read_pending;
   logic read_from_high;
+  logic select_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_from_high <= 1'b0;
+      select_high <= 1'b0;
     end else begin
       read_pending <= read_enable;
       if (read_enable) begin
         read_from_high <= read_high;
       end
+      if (read_pending) begin
+        select_high <= read_from_high;
+      end
     end
   end
 
-  logic read_clk;
+  logic        low_clk;
+  logic        high_clk;
+  logic [31:0] low_read;
+  logic [31:0] high_read;
 
-  ofdmrx_clock_gate u_read_gate (
+  ofdmrx_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (read_pending),
+    .enable    (read_pending & ~read_from_high),
     .scan_en   (scan_en),
-    .gated_clk (read_clk)
+    .gated_clk (low_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    read_data <= read_from_high ? high_data : low_data;
+  ofdmrx_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (read_pending & read_from_high),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_read <= low_data;
   end
+
+  always_ff @(posedge high_clk) begin
+    high_read <= high_data;
+  end
+
+  assign read_data = select_high ? high_read : low_read;
 
 endmodule
