@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-check cases function early ci
+.PHONY: model-check cases function early ci-floorplan ci
 
 # Reference model
 model-check:
@@ -25,5 +25,9 @@ function:
 early: $(BUILD)/global.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/global.odb
 
+# Floorplan and scan targets on the globally placed database
+ci-floorplan: $(BUILD)/global.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/global.odb
+
 # Every landing
-ci: model-check function ci-place early
+ci: model-check function ci-place early ci-floorplan

@@ -6,8 +6,8 @@ The plan was reviewed twice. In the first review the readers had only the
 requirements and the plan, and worked concrete cases through it. The second
 review found its cases by reading the revised plan, with nothing run. Every
 finding below led to a change that is now part of the specification, and each
-names the testbench run or build step that covers it. None of these has been
-run yet.
+names the testbench run or build step that covers it. The status column gives
+the result at the landing that this document describes.
 
 
 Worked cases
@@ -38,7 +38,7 @@ Worked cases
        symbol's pilot.
      - carrier, gaps, edges (H = +1 then -1 back to back), model check of
        the interpolator for N = 2 to 5
-     - test written, not yet run
+     - passes: carrier, gaps, edges; interpolator check for N = 2 to 5
    * - R2
      - The stored estimate absorbed each pilot symbol's common phase, so the
        loop tracked a sawtooth. At 3 degrees a symbol with a pilot symbol
@@ -49,7 +49,7 @@ Worked cases
      - Pilots are rotated back by theta(n-2) + 2 omega(n-2) before
        interpolation.
      - phase (residual phase within the model's bound)
-     - test written, not yet run
+     - passes: phase (residual at most 2.09 degrees, bound 2.5)
    * - R3
      - Core reset cannot clear the estimate macros. With alpha = 2 about 10%
        of a random start is still in the estimate after eight pilot symbols,
@@ -60,7 +60,7 @@ Worked cases
        holds.
      - reset (data symbols first after reset), gate simulation from random
        and all-ones starts, four-state Icarus run
-     - test written, not yet run; four-state run planned
+     - passes: bench runs and make xcheck; sign-off gatesim not run yet
    * - R4
      - A short core reset let an AHB write through after its ERROR response.
        The request comes at 20.2 ns and the core reset lasts from 25.0 to
@@ -71,7 +71,7 @@ Worked cases
      - Four-phase handshake in which the fabric side drops its request when
        it aborts. Core reset of at least 80 ns.
      - resets
-     - test written, not yet run
+     - passes: resets
    * - R5
      - With ``scan_en`` held by case analysis in both modes, the sign-off
        check for unconstrained paths fails, and the ``scan_en`` tree (about
@@ -80,7 +80,7 @@ Worked cases
      - ``scan_en`` is 0 by case analysis in func and a timed input in
        shift. ``test_mode`` is held in both.
      - sign-off timing in func and shift
-     - test written, not yet run
+     - early sign-off passes sdc and constrained in both modes; full timing not run yet
    * - R6
      - The macro rows (2,516 to 2,556 um) did not fit the outline for half of
        the estimated range of cell area. At 0.6 mm2 the core is 2,498 um
@@ -91,7 +91,7 @@ Worked cases
        fits above about 0.45 mm2 of cells. The floorplan script stops when
        it does not fit.
      - floorplan at the measured outline, floorplan check in CI
-     - test written, not yet run
+     - passes: floorplan check on the placed database
    * - R7
      - The east strip (165 to 205 um) was over-full. It held the map table
        (about 1,000 flops), derotator, demapper, slot multiplexer and 88 port
@@ -101,7 +101,7 @@ Worked cases
        channel. The strip keeps the read multiplexer, derotator, active map,
        demapper and output registers.
      - density and congestion maps at global placement and global route
-     - test written, not yet run
+     - density map at placement committed; global route not finished
    * - R8
      - Short symbols and LLR_DELAY changes made bursts and slots collide. A
        start marker at cycle 1,000, in mid-symbol, put five start times into
@@ -112,7 +112,7 @@ Worked cases
        start marker. A burst due less than 800 cycles after the previous one
        is dropped and flagged.
      - framing
-     - test written, not yet run
+     - passes: framing
    * - R9
      - The map table took partial, stale and wrapped maps: a reset between
        beats 3 and 4, a map for symbol 57 sent before a reset that landed on
@@ -123,7 +123,7 @@ Worked cases
        a modulo-256 window from the next symbol to demap and arrive in order.
        The symbol-number register presets that next symbol.
      - maps
-     - test written, not yet run
+     - passes: maps, reset
    * - R10
      - Combiner and demapper scaling was undefined, and the 8-bit gain
        saturated long before the symbol (z reached about 293 of 2,047).
@@ -132,21 +132,21 @@ Worked cases
        and g saturate together. Threshold-scale register, separate LLR shift
        and a saturation counter.
      - saturation
-     - test written, not yet run
+     - passes: saturation
    * - R11
      - Smoothing with a bare arithmetic shift by alpha biased H low by up to
        2^alpha - 1 LSB.
      - medium
      - Round before the shift.
      - model against testbench with noise (workload, phase)
-     - test written, not yet run
+     - passes: workload, phase
    * - R12
      - LLRs were produced for pilot subcarriers.
      - medium
      - The buffer keeps each symbol's pilot flag and offset, and the
        demapper gives count 0 at pilot positions.
      - workload (pilot symbols under 256-QAM maps)
-     - test written, not yet run
+     - passes: workload
    * - R13
      - The sky130 and IHP builds differed on idle cycles and at the overrun
        edge, because the sky130 macro model drives X after every rising
@@ -156,7 +156,7 @@ Worked cases
        read, ``llr_data`` is zero while ``llr_valid`` is low, and overrun is
        checked on word pairs in common RTL.
      - comparison of the two builds at every cycle
-     - planned, not yet written
+     - make result1: identical at every cycle on a stable tree; not yet run on the final RTL
    * - R14
      - The map swap stage, the map deadline at the pins and the throughput
        figure were loosely defined, and the figure could not fail.
@@ -167,7 +167,7 @@ Worked cases
        that checks every beat and sees every input accepted.
      - maps (256-QAM and BPSK alternating every symbol at full rate),
        workload
-     - test written, not yet run
+     - passes: maps, workload (throughput figure 1000)
 
 
 Cases found by reading
@@ -192,7 +192,7 @@ These cases were not given a severity.
      - Depth of 12N plus the pipeline (44 for N = 3), and a pilot history of
        2^ceil(log2(2N + 4)) entries.
      - edges (D = 12, offset 11), carrier
-     - test written, not yet run
+     - passes: edges (D = 12, offset 11), carrier
    * - S2
      - A short pilot symbol blocked the delay line for good. Cut after
        subcarrier 99, entries 96 to 99 wait for pilot 108, which never
@@ -202,14 +202,14 @@ These cases were not given a severity.
        subcarrier and commit only at its last, and a cut pilot symbol clears
        the valid flags.
      - framing (cuts at several pilot phases)
-     - test written, not yet run
+     - passes: framing, edges (cuts with queued entries)
    * - S3
      - The first complete map after a core reset was always discarded,
        because beats were discarded up to ``map_last``.
      - New ``map_first`` input with the map port's 4.3 ns budget. After
        reset, beats are discarded only until ``map_first``.
      - maps
-     - test written, not yet run
+     - passes: maps, reset
    * - S4
      - A reset during a register transfer could change the payload while the
        other domain was sampling it.
@@ -217,11 +217,11 @@ These cases were not given a severity.
        starts. The fabric reset lasts at least 80 ns so that the core can
        finish and drop its acknowledge.
      - resets (reset started in each cycle of a transfer)
-     - test written, not yet run
+     - passes: resets
    * - S5
      - A map naming a dropped burst was never applied, and took effect 256
        symbols later.
      - The swap removes every pending map at or behind the burst's symbol
        and applies the last, so such a map applies from the next burst.
      - framing (LLR_DELAY lowered with a map naming the dropped symbol)
-     - test written, not yet run
+     - passes: framing
