@@ -53,6 +53,13 @@ module ofdmrx_chest
   logic signed [11:0]          arrive_cos;
   logic signed [11:0]          arrive_sin;
 
+  // Inverted second copies for the other products, one register a multiplier.
+  // They are inverted so that Yosys does not merge them with the first ones.
+  logic signed [12:0]          arrive_i_not;
+  logic signed [12:0]          arrive_q_not;
+  logic signed [11:0]          arrive_cos_not;
+  logic signed [11:0]          arrive_sin_not;
+
   assign pilot_in = rx_valid & rx_scattered;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,6 +85,10 @@ module ofdmrx_chest
     arrive_q <= rx_ref ? -13'(signed'(rx_q)) : 13'(signed'(rx_q));
     arrive_cos <= rot_cos;
     arrive_sin <= rot_sin;
+    arrive_i_not <= ~(rx_ref ? -13'(signed'(rx_i)) : 13'(signed'(rx_i)));
+    arrive_q_not <= ~(rx_ref ? -13'(signed'(rx_q)) : 13'(signed'(rx_q)));
+    arrive_cos_not <= ~rot_cos;
+    arrive_sin_not <= ~rot_sin;
   end
 
   // Rotation, stage 1: products on the 6-bit halves of the phasor
@@ -107,10 +118,10 @@ module ofdmrx_chest
     turn_ic_high <= 19'(arrive_i * $signed(arrive_cos[11:6]));
     turn_qs_low <= 19'(arrive_q * $signed({1'b0, arrive_sin[5:0]}));
     turn_qs_high <= 19'(arrive_q * $signed(arrive_sin[11:6]));
-    turn_qc_low <= 19'(arrive_q * $signed({1'b0, arrive_cos[5:0]}));
-    turn_qc_high <= 19'(arrive_q * $signed(arrive_cos[11:6]));
-    turn_is_low <= 19'(arrive_i * $signed({1'b0, arrive_sin[5:0]}));
-    turn_is_high <= 19'(arrive_i * $signed(arrive_sin[11:6]));
+    turn_qc_low <= 19'(~arrive_q_not * $signed({1'b0, ~arrive_cos_not[5:0]}));
+    turn_qc_high <= 19'(~arrive_q_not * $signed(~arrive_cos_not[11:6]));
+    turn_is_low <= 19'(~arrive_i_not * $signed({1'b0, ~arrive_sin_not[5:0]}));
+    turn_is_high <= 19'(~arrive_i_not * $signed(~arrive_sin_not[11:6]));
   end
 
   // Rotation, stage 2: pair sums, the low ones with the rounding constant
@@ -277,6 +288,7 @@ module ofdmrx_chest
   logic [9:0]  align_k;
   logic [25:0] align_window [N];
   logic [N*12-1:0] coef;
+  logic [N*12-1:0] coef_not;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,13 +354,15 @@ module ofdmrx_chest
   always_ff @(posedge align_data_clk) begin
     align_window <= hold_window;
     coef <= coef_taps;
+    coef_not <= ~coef_taps;
   end
 
   function automatic logic signed [4:0] piece(input logic [11:0] value, input int index);
     return index == 2 ? 5'($signed(value[11:8])) : $signed({1'b0, value[4*index +: 4]});
   endfunction
 
-  // Stage 4: coefficient times pilot, on 4-bit pieces of the coefficient
+  // Stage 4: coefficient times pilot, the Q products from the inverted copy of
+  // the coefficients, on 4-bit pieces of the coefficient
   logic                    product_valid;
   logic                    product_pilot;
   logic                    product_blend;
@@ -393,7 +407,7 @@ module ofdmrx_chest
     for (int i = 0; i < N; i++) begin
       for (int p = 0; p < 3; p++) begin
         product_i[i][p] <= 18'($signed(align_window[i][12:0]) * piece(coef[12*i +: 12], p));
-        product_q[i][p] <= 18'($signed(align_window[i][25:13]) * piece(coef[12*i +: 12], p));
+        product_q[i][p] <= 18'($signed(align_window[i][25:13]) * piece(~coef_not[12*i +: 12], p));
       end
     end
   end
