@@ -21,13 +21,14 @@ cases:
 function:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/function
 
-# Constraints and taps on the globally placed database
-early: $(BUILD)/global.odb
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/global.odb
+# Constraints and taps on the placed database
+early: $(BUILD)/placed.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/placed.odb
 
-# Floorplan and scan targets on the globally placed database
-ci-floorplan: $(BUILD)/global.odb
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/global.odb
+# Floorplan and scan targets on the legalized placement, since global
+# placement still leaves cells in the macro keep-outs
+ci-floorplan: $(BUILD)/placed.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/placed.odb
 
 # Every landing
 ci: model-check function ci-place early ci-floorplan

@@ -1,0 +1,137 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at the
+slow corner (setup) and the fast corner (hold) with 5% derate and the
+specification's uncertainties, from the flow's own reports. Hold before the
+clock tree is with ideal clocks. Overflow and DRC need global and detailed
+routing, which no run has finished yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - instances
+     - utilization
+     - record
+   * - first placement, no repair
+     - 3c3f3a5
+     - placement
+     - -13.6
+     - -5,113
+     - -0.28
+     - not routed
+     - not routed
+     - 75,692 synthesized
+     - 58%
+     - First placements
+   * - repair, shared ties, scan_en buffered
+     - 12ff330
+     - placement
+     - -4.18
+     - -399
+     - -0.28
+     - not routed
+     - not routed
+     - 65,736 synthesized
+     - 57%
+     - First placements
+   * - clock tree of the same
+     - 12ff330
+     - clock tree
+     - -4.76
+     - -460
+     - -0.215
+     - not routed
+     - not routed
+     -
+     - 62%
+     - First placements
+   * - global route of the same
+     - 12ff330
+     - global route, stopped
+     -
+     -
+     -
+     - overflow left after 50 min
+     - not routed
+     -
+     -
+     - Global route stopped
+   * - Booth multipliers
+     - 12ff330 with Booth
+     - placement
+     - -3.53
+     - -880
+     - -0.278
+     - not routed
+     - not routed
+     - 62,120 synthesized
+     - 58%
+     - Pipelining
+   * - pipelined datapath
+     - a4436bd
+     - placement
+     - -1.49
+     - -41.4
+     - -0.279
+     - not routed
+     - not routed
+     - 80,387 placed
+     - 58%
+     - Pipelining
+   * - clock tree of the same
+     - a4436bd
+     - clock tree
+     - -1.67
+     - -71.5
+     - -0.209
+     - not routed
+     - not routed
+     -
+     -
+     - Pipelining
+   * - ABC target 4,500 ps
+     - a4436bd
+     - placement
+     - -1.96
+     - -33.4
+     - -0.278
+     - not routed
+     - not routed
+     -
+     -
+     - Pipelining
+   * - byte-split products, carry-select sums
+     - 11787e5
+     - placement
+     - -0.193
+     - -0.237
+     - -0.275
+     - not routed
+     - not routed
+     - 82,588 placed
+     - 58%
+     - Pipelining
+   * - clock tree of the same
+     - 11787e5
+     - clock tree
+     - -0.889
+     - -5.88
+     - -0.170
+     - not routed
+     - not routed
+     -
+     -
+     - Pipelining
+
+The trial synthesis over NUM_TAPS is in its own record. Excerpts of the
+reports of the last placement are in place_paths_11787e5.txt, with its
+layout and density pictures in img/.
