@@ -592,8 +592,10 @@ def case_saturation():
 
 
 def case_edges():
-    case = Case("edges", seed=108, noise=1.0)
-    case.configure(spacing=12, offset=10, step=1, seed=0x7FF, alpha=0, shift=10, delay=2800)
+    # A pilot amplitude of 160 with shift 7 keeps z at the level of 450 with shift 10, so that the
+    # combiner shift is also run with its bit 3 clear.
+    case = Case("edges", seed=108, pilot_amplitude=160, noise=1.0)
+    case.configure(spacing=12, offset=10, step=1, seed=0x7FF, alpha=0, shift=7, delay=2800)
     plus = FixedChannel(1.0, 1.0)
     minus = FixedChannel(-1.0, -1.0)
     slope = np.linspace(0.5, 1.3, SUBCARRIERS) * np.exp(1j * np.linspace(-0.6, 0.9, SUBCARRIERS))
