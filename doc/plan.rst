@@ -800,9 +800,11 @@ Our own checks cover what the sign-off tool does not:
 Mutants that survive
 --------------------
 
-Three of the drawn mutants survive every run, and we found no legal input
-that shows them at the pins, so they stay listed here rather than answered
-by a test.
+With the current RTL one drawn mutant survives every run (29 of 30 caught
+over all modules, 20 of 20 in control logic), the first in the table. The
+other two survived the draw of an earlier RTL. We found no legal input that
+shows any of the three at the pins, so they stay listed here rather than
+answered by a test.
 
 .. list-table::
    :header-rows: 1
