@@ -59,8 +59,9 @@ stays above the plan with NUM_TAPS set.
 - The scan shift simulation through all nine chains.
 - RTL freeze and the final outline from the frozen cell area.
 - The instance count is about 2.6 times the planned 32,000 at every NUM_TAPS.
-- Three mutants that no legal input reaches are listed with their reasons in
-  the verification section of the specification.
+- One mutant of the current draw survives (a held buffer write that no legal
+  input shows at the pins); it and two survivors of an earlier draw are
+  listed with their reasons in the verification section of the specification.
 
 ## Layout of the repository
 
