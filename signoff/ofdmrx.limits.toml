@@ -67,3 +67,17 @@ output_ns = [0.0, 11.0]
 [[goal]]
 figure = "bench_subcarriers_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: standard cells of the frozen synthesis plus the eight macros at 52%
+# starting utilization, 1.8:1 with the long side east-west (core 2,926.1 x 1,625.4 um, die
+# 2,946.2 x 1,648.1 um = 4,855,640 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 4830000
+max = 4880000
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.79
+max = 1.81
