@@ -166,6 +166,13 @@ foreach iterm $sram_clocks {
     lappend sram_report [list [$macro getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]]
 }
 
+# Long clock wires. Registers of one gated clock can lie far apart (the combiner's control bits
+# are pulled towards the buffer slots), and the tree left leaf nets of 0.9 to 1.5 mm behind a
+# single buffer, with 290 ps of slew at the typical corner against 150 ps. The wires are cut
+# into lengths of at most CLOCK_WIRE_UM with buffers.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
+estimate_parasitics -placement
+
 # Useful skew. Each estimator's rotation products (12 x 7 bits) fill the cycle, and the tree
 # clocks their gate's branch about 0.6 ns before the branch of the registers that feed them. Their
 # outputs have over 1.6 ns to spare, so four buffers delay that gate's clock.

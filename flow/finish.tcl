@@ -30,19 +30,6 @@ if {[llength $unrouted]} {
     puts "Warning: $message"
 }
 
-# Tie cells named after the nets they drive: Yosys cannot read such a netlist back, so each
-# instance takes a name of its own
-set tie_masters [list [lindex $kit(tie_high) 0] [lindex $kit(tie_low) 0]]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $tie_masters} {
-        continue
-    }
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        $inst rename ${name}_cell
-    }
-}
-
 # Cells with no logic: fill, decap and antenna diodes
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {

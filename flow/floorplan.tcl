@@ -25,12 +25,14 @@ set buffers [llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *]]
 remove_buffers
 puts "Floorplan: removed $buffers synthesis buffers"
 
-# Core outline from the measured cell area
-set utilization $::env(UTILIZATION)
-set aspect 1.8
+# Core outline, fixed at RTL freeze: 6,096 sites by 430 rows (2,926.08 x 1,625.40 um). The plan
+# derives it from the frozen synthesis at 52% utilization and 1.8:1.
+set site_width [um $kit(site_width)]
+set row_height [um $kit(row_height)]
+set core_width [expr {6096 * $site_width}]
+set core_height [expr {430 * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
-set cell_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -38,20 +40,12 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
-        incr cell_count
     }
 }
-set site_width [um $kit(site_width)]
-set row_height [um $kit(row_height)]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {int(ceil(sqrt($core_area / $aspect) * $dbu / $row_height)) * $row_height}]
-set core_width [expr {int(ceil($aspect * $core_height / $site_width)) * $site_width}]
-puts [format "Floorplan: standard cells in synth.v, without buffers: %d cells, %.0f um2" $cell_count $cell_area]
-puts [format "Floorplan: macros: %.0f um2" $macro_area]
-puts [format "Floorplan: core area = (%.0f + %.0f) / %.2f = %.0f um2" $cell_area $macro_area $utilization $core_area]
-puts [format "Floorplan: height = sqrt(%.0f / %.1f) -> %.2f um (%d rows), width = %.1f x height -> %.2f um" \
-    $core_area $aspect [expr {double($core_height) / $dbu}] [expr {$core_height / $row_height}] \
-    $aspect [expr {double($core_width) / $dbu}]]
+puts [format "Floorplan: core %.2f x %.2f um, starting utilization (%.0f + %.0f) / %.0f = %.3f" \
+    [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] $cell_area $macro_area \
+    [expr {double($core_width) * $core_height / $dbu / $dbu}] \
+    [expr {($cell_area + $macro_area) * $dbu * $dbu / (double($core_width) * $core_height)}]]
 
 # The margin keeps the core on the tracks' grid: a whole number of sites and rows
 set margin_x [expr {21 * $site_width}]

@@ -17,6 +17,7 @@ CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 50
 CTS_BUF_DISTANCE ?= 100
 HOLD_MARGIN ?= 0.04
+CLOCK_WIRE_UM ?= 400
 DRT_END_ITER ?= 10
 MAX_SLEW ?= 0.8
 # ABC's delay target. A tighter one (5,500) took its deepest paths from 7.2 to 6.5 ns unloaded,
@@ -50,6 +51,7 @@ export CTS_CLUSTER_SIZE
 export CTS_CLUSTER_DIAMETER
 export CTS_BUF_DISTANCE
 export HOLD_MARGIN
+export CLOCK_WIRE_UM
 export DRT_END_ITER
 export MAX_SLEW
 export CONSTRAINTS_DIR := constraints
@@ -103,13 +105,13 @@ $(BUILD)/$(2).odb: $(BUILD)/$(2).key
 	@grep -h "^[A-Z][a-z]*:" $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,flow/scan.tcl $(SDC_FILES),UTILIZATION=$(UTILIZATION)))
+$(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,flow/scan.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,pdn,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call openroad_stage,global_place,global,$(BUILD)/pdn.odb,flow/scan.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)))
 $(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) MAX_SLEW=$(MAX_SLEW)))
 $(eval $(call openroad_stage,cts,cts,$(BUILD)/placed.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
     HOLD_MARGIN=$(HOLD_MARGIN) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
-    CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) MAX_SLEW=$(MAX_SLEW)))
+    CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) MAX_SLEW=$(MAX_SLEW) CLOCK_WIRE_UM=$(CLOCK_WIRE_UM)))
 $(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     REPAIR_TNS=$(REPAIR_TNS) HOLD_MARGIN=$(HOLD_MARGIN) MAX_SLEW=$(MAX_SLEW)))
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \

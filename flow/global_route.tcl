@@ -43,8 +43,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
-# Antenna diodes while the rows still have room; the detailed route stage repairs what is left
-repair_antennas -iterations 5 -ratio_margin 20
+# Antennas: layer changes and diodes while the rows still have room, so that the detailed router
+# runs once. At a margin of 20% the detailed routes still broke the ratio on 42 nets.
+repair_antennas -iterations 5 -ratio_margin 35
 check_placement -verbose
 check_antennas -report_file $reports/grt_antenna.rpt
 global_connect

@@ -33,4 +33,26 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# Signal routing keeps off Metal4 and Metal5 over the SRAMs. The macros leave about a tenth of
+# Metal4 open between their supply pins and obstructions, and the detailed router took those gaps
+# and the room between our Metal5 straps for nets crossing the middle pair, then could not clear
+# the shorts against the supplies. Crossing nets now use TopMetal1 or go round the macros.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set blocked 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach name {Metal4 Metal5} {
+        odb::dbObstruction_create $block [$tech findLayer $name] \
+            [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        incr blocked
+    }
+}
+puts "Grid: $blocked routing obstructions over the SRAMs on Metal4 and Metal5"
+
 write_db $build/pdn.odb

@@ -7,6 +7,7 @@ set_wire_parasitics
 set_dont_use $kit(dont_use)
 # Liberty's fanout limit, which sign-off holds on every net
 set_max_fanout 8 [current_design]
+set block [ord::get_db_block]
 
 # Ties: synthesis leaves one tie cell of each kind. repair_tie_fanout ignores its -max_fanout and
 # gives every load a tie cell of its own, so the loads are split here into groups of at most eight,
@@ -44,7 +45,8 @@ proc share_ties {master_name port fanout bin_um} {
             set group [lrange $loads $first [expr {$first + $fanout - 1}]]
             set name "tie_${master_name}_$count"
             set tie [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            # Yosys cannot read back a netlist in which a cell and a net share a name
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm $port] connect $net
             set x 0
             set y 0
@@ -69,6 +71,46 @@ proc share_ties {master_name port fanout bin_um} {
 set tie_fanout 8
 share_ties [lindex $kit(tie_low) 0] [lindex $kit(tie_low) 1] $tie_fanout 40
 share_ties [lindex $kit(tie_high) 0] [lindex $kit(tie_high) 1] $tie_fanout 40
+
+# Read registers in front of their SRAM pins. Global placement pulls each one towards the logic its
+# output feeds, and one register of slot 2 ended 230 um from its pin, over the macro output's
+# 64 fF limit. Each goes to the first row past the halo, at its pin's x, and legalization spreads them.
+set scan_masters [dict values $kit(scan_twin)]
+set halo [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set pins_up [expr {[$macro getOrient] eq "MX"}]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set flops {}
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[[$inst getMaster] getName] in $scan_masters && [[$load getMTerm] getName] eq "D"} {
+                lappend flops $inst
+            }
+        }
+        if {[llength $flops] != 1} {
+            continue
+        }
+        set flop [lindex $flops 0]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$flop getMaster] getWidth]) / 2}]
+        if {$pins_up} {
+            set y [expr {[$macro_box yMax] + $halo}]
+        } else {
+            set y [expr {[$macro_box yMin] - $halo - [[$flop getMaster] getHeight]}]
+        }
+        $flop setLocation $x $y
+        incr moved
+    }
+}
+puts "Place: $moved SRAM read registers moved in front of their pins"
 
 # Buffers at the ports, then slew, load and fanout. Case analysis hides scan_en and test_mode
 # from both commands, which left scan_en on one unbuffered net to every scan pin: free them here.
