@@ -138,7 +138,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 # Hand-off views: abstract, timing model and parasitics per corner, netlist, constraints and GDS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export RCX_RULES
 
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \

@@ -2,10 +2,14 @@ include = ["signoff/ofdmrx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=... judges a database built elsewhere
+[vars]
+build = "build/ofdmrx"
+
 [files]
-synth = "build/ofdmrx/synth.v"
-odb = "build/ofdmrx/final.odb"
-gds = "build/ofdmrx/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
