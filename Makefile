@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-check cases function early ci-floorplan ci signoff own-checks
+.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff own-checks
 
 # Reference model
 model-check:
@@ -21,17 +21,30 @@ cases:
 function:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/function
 
-# Constraints and taps on the placed database
-early: $(BUILD)/placed.odb
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/placed.odb
+# Constraints and taps on a placed database: the repaired placement by default. CI takes the
+# legalized global placement, which saves the repair stage's quarter of an hour.
+EARLY_ODB ?= $(BUILD)/placed.odb
+early: $(EARLY_ODB)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_ODB)
 
-# Floorplan and scan targets on the legalized placement, since global
-# placement still leaves cells in the macro keep-outs
-ci-floorplan: $(BUILD)/placed.odb
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/placed.odb
+# Floorplan and scan targets on the legalized global placement, since global
+# placement alone still leaves cells in the macro keep-outs
+ci-floorplan: $(BUILD)/legal.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/legal.odb
 
-# Every landing
-ci: model-check function ci-place early ci-floorplan
+ci-early: $(BUILD)/legal.odb
+	$(MAKE) early EARLY_ODB=$(BUILD)/legal.odb
+
+# Every landing. The sign-off groups on the sources and the flow share no files, so they run side by side.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: model-check function
+
+ci-layout:
+	$(MAKE) ci-place
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
 
 # Sign-off from a clean checkout: layout to GDS and the hand-off views, the
 # command on every check, then the checks that sign-off does not make.

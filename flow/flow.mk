@@ -108,6 +108,7 @@ endef
 $(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,flow/scan.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,pdn,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call openroad_stage,global_place,global,$(BUILD)/pdn.odb,flow/scan.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)))
+$(eval $(call openroad_stage,legalize,legal,$(BUILD)/global.odb))
 $(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) MAX_SLEW=$(MAX_SLEW)))
 $(eval $(call openroad_stage,cts,cts,$(BUILD)/placed.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
     HOLD_MARGIN=$(HOLD_MARGIN) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
