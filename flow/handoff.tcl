@@ -10,17 +10,7 @@ foreach lib $kit(libs,$corner) {
     read_liberty $lib
 }
 read_sdc $build/model.sdc
-
-# Parasitics. The rules hold a single process corner, so the SPEF is the same at every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $handoff/${top}_$corner.spef
 read_spef $handoff/${top}_$corner.spef
-
-# Abstract: the same at every corner
-if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
-}
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib
 
