@@ -196,6 +196,17 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Committed views: the abstract and the timing models, checked and copied as built
+.PHONY: views abstract-check
+
+views: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) abstract-check
+	@mkdir -p views
+	cp $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) views/
+
+ABSTRACT ?= $(HANDOFF)/$(TOP).lef
+abstract-check: $(HANDOFF)/$(TOP).v
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT) $(HANDOFF)/$(TOP).v
+
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb
 	$(PYTHON_EXE) flow/images.py $(BUILD)/kit.tcl $(BUILD)/placed.def $@ $(BUILD)/reports/density.png
 

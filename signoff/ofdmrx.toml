@@ -120,3 +120,12 @@ reason = "test_mode bypasses u_core_rst and u_fab_rst so that the tester drives 
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
 reason = "the interface specification decodes word accesses on ahb_haddr[11:2], takes SEQ like NONSEQ, treats every burst beat as a single transfer and does not check ahb_hprot"
+
+# Committed hand-off views, refreshed by make views, against the ones just built
+[[rebuilt]]
+committed = "views/ofdmrx.lef"
+built = "$build/handoff/ofdmrx.lef"
+
+[[rebuilt]]
+committed = "views/ofdmrx_*.lib"
+built = "$build/handoff/ofdmrx_*.lib"
