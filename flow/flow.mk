@@ -197,7 +197,7 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
 	cp $< $@
 
 # Committed views: the abstract and the timing models, checked and copied as built
-.PHONY: views abstract-check
+.PHONY: views abstract-check model-check-views
 
 views: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) abstract-check
 	@mkdir -p views
@@ -206,6 +206,17 @@ views: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) abstract-check
 ABSTRACT ?= $(HANDOFF)/$(TOP).lef
 abstract-check: $(HANDOFF)/$(TOP).v
 	$(PYTHON) scripts/check_abstract.py $(ABSTRACT) $(HANDOFF)/$(TOP).v
+
+# Timing models against the block's own timing on the final database and the same parasitics
+MODEL_CHECK := $(BUILD)/reports/model_check
+model-check-views: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(BUILD)/model.sdc
+	@mkdir -p $(MODEL_CHECK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner MODEL_CHECK=$(MODEL_CHECK) $(OPENROAD_RUN) flow/model_check.tcl \
+	        > $(BUILD)/logs/model_check_$$corner.log 2>&1 \
+	        || { tail -30 $(BUILD)/logs/model_check_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/model_check.py $(MODEL_CHECK) $(HANDOFF) $(TOP) $(HANDOFF_CORNERS)
 
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb
 	$(PYTHON_EXE) flow/images.py $(BUILD)/kit.tcl $(BUILD)/placed.def $@ $(BUILD)/reports/density.png
