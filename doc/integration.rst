@@ -2,100 +2,412 @@
 ofdmrx integration notes
 ===========================
 
-ofdmrx is a hard block of about 2,630 x 1,460 um on IHP SG13G2, with eight
-SRAM macros inside. It runs on two asynchronous clocks, takes subcarriers on
-its west edge and delivers LLRs on its east edge. The function, ports and
-registers are given in the ofdmrx specification and the ofdmrx interface.
-These notes cover what the chip needs in order to place, power, time and set
-up the block.
+ofdmrx is a hard block on IHP SG13G2 with a die of 2,946.24 x 1,648.08 um
+and eight SRAM macros inside. It runs on two asynchronous clocks, takes
+subcarriers on its west edge, delivers LLRs and takes maps on its east edge,
+has an AHB-Lite slave on its north edge and the scan ports on its south
+edge. The function, ports and registers are given in the ofdmrx
+specification and the ofdmrx interface. These notes cover what the chip
+needs in order to place, power, time and set up the block.
 
-The block is not yet signed off; see the README's results table.
+The block is not yet signed off (see the targets and results table of the
+README). The figures below are read from the final database of commit
+2e9c4f6 and from the runs on it that each table names (``make handoff``,
+``make model-check-views`` and the sign-off run of that commit). They will
+be replaced by those of the closing database.
 
 
-Deliverables
-============
+Outline
+=======
 
-.. list-table::
+The outline is the one fixed at RTL freeze (ofdmrx specification,
+Floorplan). The die is 2,946.24 x 1,648.08 um and the core inside it
+2,926.08 x 1,625.40 um (6,096 sites by 430 rows of 3.78 um), set in by
+10.08 um at the west and east sides and 11.34 um at the north and south
+sides. The origin of every coordinate below is the lower left (south-west)
+corner of the die, as in the abstract. The GDS and the abstract have the
+same outline.
+
+
+Pins
+====
+
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge, on Metal3 on
+the west and east edges and on Metal4 on the north and south edges, on a
+pitch of 0.84 um (Metal3) or 0.96 um (Metal4). Every data port has a
+register at its pin. The positions are the centres of the pins along their
+edge, read from the database by ``make handoff`` (the pin map in the
+hand-off folder).
+
+.. list-table:: Pin map (database of 2e9c4f6)
    :header-rows: 1
 
-   * - view
-     - content
-   * - routed database
-     - OpenROAD database of the final layout
-   * - GDS
-     - final layout, nothing on TopMetal2
-   * - LEF abstract
-     - outline, pins and obstructions up to TopMetal1
-   * - Liberty timing model
-     - slow, typical and fast corners
-   * - netlist
-     - final netlist with scan, as routed
-   * - SPEF
-     - parasitics of the final layout, one file per corner
-   * - SDC
-     - one set per mode (func and shift)
-   * - port table
-     - side, layer, position, clock and budget of every pin
+   * - interface
+     - ports
+     - pins
+     - edge, layer
+     - position (um)
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - west, Metal3
+     - y 973.56, y 849.24
+   * - subcarrier input
+     - ``sc_valid``, ``sc_sos``, ``sc_pilot``, ``sc_ant0_i``, ``sc_ant0_q``,
+       ``sc_ant1_i``, ``sc_ant1_q``
+     - 51
+     - west, Metal3
+     - y 806.40 to 848.40
+   * - LLR output
+     - ``llr_valid``, ``llr_sos``, ``llr_symbol``, ``llr_count``, ``llr_data``
+     - 54
+     - east, Metal3
+     - y 766.92 to 834.96
+   * - map input
+     - ``map_valid``, ``map_first``, ``map_last``, ``map_data``
+     - 35
+     - east, Metal3
+     - y 767.76 to 840.84
+   * - fabric clock and reset
+     - ``fab_clk``, ``fab_rst_n``
+     - 2
+     - north, Metal4
+     - x 2,334.72, x 2,335.68
+   * - AHB inputs
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - 49
+     - north, Metal4
+     - x 2,256.00 to 2,333.76
+   * - AHB inputs not read
+     - ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot``
+     - 10
+     - north, Metal4
+     - x 2,927.04 to 2,935.68
+   * - AHB outputs and interrupt
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - 35
+     - north, Metal4
+     - x 2,264.64 to 2,297.28, ``irq`` at x 2,336.64
+   * - scan and test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 20
+     - south, Metal4
+     - x 2,256.00 to 2,274.24
+
+The middle of the west edge is at y 824.04, so ``core_clk`` is 149.5 um
+above it and every west pin lies within the 150 um of the pin plan. The
+north and south pins start at x 2,256.00, above and below the east strip.
+The ten AHB inputs that the slave does not read (the ofdmrx interface,
+Registers) sit at the east end of the north edge. They must still be
+connected, since the abstract and the netlist have them.
+
+
+Supplies and TopMetal2
+======================
+
+The block has one supply pair, VDD and VSS, which also feeds the SRAM
+arrays. Its pins are the TopMetal1 straps of its grid, which run north to
+south over the whole core.
+
+.. list-table:: Supply straps (database of 2e9c4f6)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - first and last strap (west edge, x)
+     - extent (y)
+   * - VDD
+     - 39
+     - 2.2 um
+     - 75.6 um
+     - 28.78 and 2,901.58 um
+     - 11.12 to 1,636.96 um
+   * - VSS
+     - 39
+     - 2.2 um
+     - 75.6 um
+     - 22.58 and 2,895.38 um
+     - 10.71 to 1,637.37 um
+
+Each VSS strap lies 4.0 um west of its VDD strap. The block is routed up to
+TopMetal1 and has no shape on TopVia2 or TopMetal2 (checked in the abstract
+by ``make abstract-check`` and in the GDS of 2e9c4f6 with KLayout), so
+TopMetal2 is free for the chip over the whole outline. The abstract blocks
+Metal1 to TopMetal1 over the whole outline. The chip must not route on those
+layers over the block, and must not drop a via onto anything but a supply
+strap of the same net.
+
+The chip is expected to cross the block with horizontal TopMetal2 straps and
+to drop TopVia2 at every crossing with a strap of the same net. Sign-off
+judged the static IR drop with the supply fed exactly there, assuming chip
+straps every 100 um for each net: VDD at y = 50, 150, ..., 1,550 um and VSS
+at y = 100, 200, ..., 1,600 um, that is 16 feed points on every strap and
+624 for each net. The drop passed the limit of 3% per rail in the sign-off
+run of 2e9c4f6 at the workload's 118.3 mW. With wider chip straps, or
+straps that miss these rows, the drop inside the block grows. The chip's
+own drop down to the crossings adds to the block's, so the chip's budget
+must leave room for it.
 
 
 Clocks and resets
 =================
 
-.. list-table::
+.. list-table:: Clocks (constraints of the modes)
    :header-rows: 1
 
    * - port
      - func
      - shift
+     - uncertainty, setup / hold
    * - ``core_clk``
      - 8.70 ns (115 MHz)
      - 40 ns (25 MHz)
+     - 0.26 / 0.05 ns
    * - ``fab_clk``
      - 20 ns (50 MHz)
      - 40 ns (25 MHz)
+     - 0.50 / 0.05 ns
 
-The two clocks are asynchronous and need no phase relation at the chip level.
-The block crosses between them only through its own register handshake and
-synchronizers.
+The two clocks are asynchronous and need no phase or frequency relation at
+the chip level. The block crosses between them only through its register
+handshake and synchronizers, and every crossing is bounded inside the block
+to one core period with no hold check.
 
-``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted
-asynchronously and independently. Each is released inside the block through
-a two-stage synchronizer. Each must be held low for at least 80 ns, which is
-what the register handshake needs to abort cleanly. While the core is in
-reset every AHB access to the block ends with an ERROR response. In test mode
-the synchronizers are bypassed and the pins drive the resets directly.
+Each clock drives a tree inside the block. Its insertion delay, from the
+models' clock-tree arcs, is given below as earliest and latest sink (the
+SRAM clocks are the earliest, by design). The mean arrival at the core
+registers was 3.51 ns at the slow corner and 1.59 ns at the fast corner
+(``make clock-check`` on the database of 2e9c4f6, with estimated
+parasitics).
+
+.. list-table:: Insertion delay, rising edge (models of 2e9c4f6, ns)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 2.78 to 4.38
+     - 1.79 to 2.83
+     - 1.26 to 1.97
+   * - ``fab_clk``
+     - 0.47 to 0.51
+     - 0.30 to 0.33
+     - 0.21 to 0.24
+
+``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously
+and independently, and each is released inside the block through a
+two-stage synchronizer. No order between them is needed. Each must be held
+low for at least 80 ns: after a core reset the fabric side needs up to four
+fabric edges (80 ns) to see it and drop its request, and after a fabric
+reset the core needs up to three core edges (26 ns) to drop its acknowledge
+(the ofdmrx specification, Clocks, resets and modes). While the core is in
+reset, every AHB access to the block ends with an ERROR response. A fabric
+reset alone leaves the core running with its registers unchanged, and
+``ahb_hreadyout`` stays low until the first fabric cycle after its release.
+In test mode the synchronizers are bypassed and the pins drive the resets
+directly.
 
 
-Pins and supplies
-=================
+Port budgets
+============
+
+The budgets count from the mean clock arrival at the block's pin registers,
+not from the clock pin. The chip must therefore clock the registers that
+talk to the block near that arrival (about 3.5 ns after ``core_clk`` at the
+slow corner, see above), or count the difference against the budget. An
+input delay is the latest time after that edge at which the chip's data
+reaches the pin, and a minimum of 0 means it must not change before the
+edge. An output delay is the time the chip needs before the next edge. The
+block was closed with every input driven by an sg13g2_buf_4 and 10 fF on
+every output, so weaker drivers or heavier loads at the chip need a new
+timing run.
+
+.. list-table:: Port budgets (constraints of the modes)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, min / max
+     - shift, min / max
+   * - ``sc_*``
+     - core
+     - input 0 / 3.9 ns
+     - input 0 / 3.9 ns
+   * - ``map_*``
+     - core
+     - input 0 / 4.3 ns
+     - input 0 / 4.3 ns
+   * - ``llr_*``
+     - core
+     - output 0 / 3.5 ns
+     - output 0 / 3.5 ns
+   * - ``ahb_*`` inputs
+     - fabric
+     - input 0 / 11.0 ns
+     - input 0 / 11.0 ns
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - fabric
+     - output 0 / 11.0 ns
+     - output 0 / 11.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - core
+     - 0 / 1.74 ns
+     - 0 / 8.0 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - fabric
+     - 0 / 4.0 ns
+     - 0 / 8.0 ns
+   * - ``scan_en``
+     - core and fabric
+     - held at 0
+     - input 0 / 8.0 ns
+   * - ``core_rst_n``
+     - core
+     - asynchronous
+     - input 0 / 8.0 ns
+
+In func the resets are asynchronous and only bounded inside the block, and
+``test_mode`` is held at 0 in func and at 1 in shift.
+
+When the chip is timed with the Liberty models instead, note that they
+leave out the block's 5% derate and its clock uncertainty. Against the
+block's own timing they are optimistic by up to 0.55 ns on input setup and
+0.27 ns on input hold at the slow corner (0.39 and 0.15 ns at the fast
+corner), and by 5% on a clock to output. They have a single clock-to-output
+table, the longest path, which the timer also takes for the shortest: at the
+fast corner the shortest ``llr_*`` path is 47 ps shorter than the model, so
+hold at the chip's registers behind ``llr_*`` needs that much margin. The
+models are right only with propagated clocks, since OpenSTA takes the
+block's insertion delay out of every arc of a model on an ideal clock. The
+comparison is in the run record Timing model check. The budgets above stay
+the binding requirement.
+
+
+Scan
+====
+
+Every flop is a scan flop on one of nine chains, stitched after placement.
+Each chain stays on one clock, so no chain crosses between the clocks and no
+lockup latch is needed.
+
+.. list-table:: Scan chains (``make scan-check`` on the netlist of 2e9c4f6)
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - length (flops)
+   * - 0, 2, 4, 6
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``core_clk``
+     - 1,640
+   * - 1, 3, 5, 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``core_clk``
+     - 1,641
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``fab_clk``
+     - 101
+
+For shift, the tester sets ``test_mode`` to 1 and runs both clocks at
+25 MHz (40 ns), and ``scan_en`` selects shift (1) or capture (0). The
+tester drives the inputs and strobes the outputs 8 ns (20% of the period)
+after the clock edge. A full load takes 1,641 shift cycles. In shift,
+``core_rst_n`` goes straight to the core registers and is driven like
+``scan_en``. In operation ``test_mode`` and ``scan_en`` must be tied to 0.
+
+
+SRAM test pins
+==============
+
+The eight macros (four RM_IHPSG13_2P_512x32_c2_bm_bist for the channel
+estimates and four RM_IHPSG13_1P_512x64_c2_bm_bist for the symbol buffer)
+have their BIST ports tied off inside the block. Every ``A_BIST_*`` and
+``B_BIST_*`` input (clock, enables, address, data and byte mask) is tied low,
+and so are the unused port-A read enable and the port-B write enable and
+write data of the two-port macros. ``A_DLY``, ``B_DLY`` and the functional byte masks are tied
+high. The ties are sg13g2_tielo and sg13g2_tiehi cells, each shared by at
+most eight pins within 40 um. No macro pin reaches a block port, so the chip
+has no access to the macros' BIST, and scan does not cover the arrays.
+
+
+Views
+=====
+
+``make handoff`` writes every view into the hand-off folder of the build
+(``build/ofdmrx/handoff/`` for the flow's own build). ``make views`` checks
+the abstract and copies it with the three Liberty models into ``views/``,
+where they are committed and where sign-off compares them with the views
+just built.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west, within 150 um of the middle
-     - ``core_clk``, ``core_rst_n``, ``sc_*``
-   * - east, along the east strip
-     - ``llr_*``, ``map_*``
-   * - north, above the east strip
-     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``, ``irq``
-   * - south, below the east strip
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - view
+     - file
+     - content
+   * - abstract
+     - ``ofdmrx.lef``, also in ``views/``
+     - outline, signal pins, VDD and VSS on TopMetal1, Metal1 to TopMetal1
+       blocked over the whole outline
+   * - timing models
+     - ``ofdmrx_slow.lib``, ``ofdmrx_typ.lib``, ``ofdmrx_fast.lib``, also
+       in ``views/``
+     - one per corner, each written with only its corner loaded and its
+       corner's parasitics, from the func constraints without driving cells
+   * - parasitics
+     - ``ofdmrx_slow.spef``, ``ofdmrx_typ.spef``, ``ofdmrx_fast.spef``
+     - one extraction with the kit's OpenRCX rules, capacitance unit
+       1.12 pF (slow), 1 pF (typical) and 0.88 pF (fast)
+   * - netlist
+     - ``ofdmrx.v``
+     - as routed, with scan, without supply pins and without fill, decap
+       and antenna cells
+   * - netlist with supplies
+     - ``ofdmrx_pwr.v``
+     - with VDD and VSS on every cell, decaps and antenna diodes kept, fill
+       cells left out
+   * - constraints
+     - ``ofdmrx_func.sdc``, ``ofdmrx_shift.sdc``
+     - the modes as sign-off reads them, with the port budgets referred to
+       the register nearest the mean arrival of the built tree
+   * - pin map
+     - ``ofdmrx_pins.txt``
+     - edge, layer and span of every bus, and the supply straps
+   * - layout
+     - ``ofdmrx.gds``
+     - final layout, nothing on TopVia2 or TopMetal2
 
-The pins are on Metal3 on the west and east edges and on Metal4 on the
-north and south edges. Every data port has a register at its pin, and the
-budgets in the ofdmrx interface (Ports) count from the mean clock arrival at
-those registers.
+.. list-table:: Corners of the models and parasitics
+   :header-rows: 1
 
-The block is routed up to TopMetal1, and TopMetal2 is free for the chip. The
-supply pins are the block's TopMetal1 straps, which run north to south over
-the whole block. The chip is expected to cross them with horizontal TopMetal2
-straps and to drop vias at every crossing. The block's static IR drop of at
-most 3% per rail was judged with the supply fed at such crossings, assuming
-TopMetal2 straps every 100 um. With wider spacing the drop inside the block
-grows. Note also that the chip's own drop down to the crossings adds to the
-block's, so the chip's budget must leave room for it.
+   * - corner
+     - cells
+     - SRAM
+     - capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - nominal + 12%
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - nominal - 12%
+
+The SDC files refer their budgets to ``u_chest1.u_ram.low_read[15]`` on the
+core clock and ``u_irq_sync.q`` on the fabric clock (database of 2e9c4f6).
+A chip-level timer that does not read the block's insides should take the
+budgets from the Port budgets table instead.
 
 
 Settings for the chip
@@ -133,13 +445,25 @@ Map deadline
   must be complete by cycle 2,892.
 
 
-Scan
-====
+What rests on estimates
+=======================
 
-Every flop is a scan flop on one of nine chains. Chains 0 to 7
-(``scan_in[7:0]``, ``scan_out[7:0]``) run on ``core_clk`` and chain 8 on
-``fab_clk``, so no chain crosses between the clocks. For shift, both clocks
-run at 25 MHz with ``test_mode`` at 1, and ``scan_en`` selects shift or
-capture. The SDC of the shift mode assumes that the tester drives the inputs
-and strobes the outputs 20% of the period (8 ns) after the clock edge. In
-operation ``test_mode`` and ``scan_en`` must be tied to 0.
+* The IR drop was judged with the chip's TopMetal2 straps assumed at the
+  rows given under Supplies and TopMetal2. Their real pitch and position
+  are the chip's.
+* The slow and fast parasitics are the nominal extraction with the
+  capacitance scaled by 12%, as sign-off does for IHP. The wire resistance
+  is not scaled.
+* The power of 118.3 mW comes from a simulation without cell delays, which
+  leaves out glitch power.
+* The insertion delays and the port-register offsets of ``make clock-check``
+  used estimated parasitics.
+* The flow's cell libraries are the PDK's revision 0.1.4 and sign-off reads
+  revision 0.1.3 of the OpenROAD flow's platform. Their delays are the same
+  but their pin capacitance ranges differ, and the slow model's arcs move by
+  up to 104 ps between them (the run record Timing model check). The models
+  are written with the flow's libraries.
+* Every figure here is from the database of 2e9c4f6, which still has router
+  markers, hold misses and antenna nets (README). The closing database will
+  move the timing figures, and may move pins, straps and tie cells if its
+  flow changes.
