@@ -559,6 +559,18 @@ Macros
   fan out on Metal2 and Metal3 before the first cells, and a 40 um halo
   would take another 30 um from the east strip.
 
+  The macros' own obstructions leave about a tenth of Metal4 open between
+  their supply pins. The router took those gaps, and the room between the
+  macro grid's Metal5 straps, for the nets that cross the middle pair, and
+  could not clear the shorts against the supplies. Signal routing is
+  therefore closed on Metal4 and Metal5 over every macro and 2 um around it,
+  so that crossing nets use TopMetal1 or go round through the channels.
+
+  Each read-data register is placed in front of its SRAM pin, in the first
+  row beyond the halo. The macro outputs may drive at most 64 fF, and a
+  register pulled 230 um along the edge towards the logic it feeds was
+  already over that limit.
+
 Regions
   The macros leave four regions for the standard cells.
 
@@ -684,6 +696,13 @@ registers that feed them, while their own outputs had 1.6 ns or more to
 spare. The flow therefore puts four sg13g2_buf_1 in front of the clock pin
 of both rotation gates after the tree is built. This is the only
 intentional skew in the design.
+
+The registers behind one clock gate can lie far apart. The combiner's
+control bits, for example, are pulled towards the buffer slots, and the tree
+left leaf nets of 0.9 to 1.5 mm behind a single buffer, with 290 ps of slew
+at the typical corner against the 150 ps allowed at a register's clock pin.
+The flow cuts every clock wire into lengths of at most 400 um with buffers
+once the tree is built.
 
 
 Timing budget
