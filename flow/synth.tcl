@@ -20,6 +20,14 @@ foreach cell $kit(dont_use) {
 read_slang {*}$::env(RTL_FILES) --top $top
 hierarchy -check -top $top
 
+# Arrays become flops before synth. Its opt_mem drops constant bit lanes of
+# an array and memory_map numbers the bits left afresh, so a register would
+# carry the name of another RTL bit and the RTL comparison pairs wrong bits.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Coarse and fine generic synthesis, flat, with Booth multipliers
 synth -top $top -flatten -booth -run :fine
 synth -top $top -flatten -run fine:check -noabc

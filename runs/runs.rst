@@ -209,7 +209,8 @@ parasitics.
      - 64.9%
      - Detailed routing
 
-The trial synthesis over NUM_TAPS is in its own record. Sign-off figures of
+The trial synthesis over NUM_TAPS and the cause of the failing RTL
+comparison are in records of their own. Sign-off figures of
 the routed run are in runs/signoff.csv and signoff/pending. Excerpts of the
 reports of the last placement are in place_paths_11787e5.txt, with its
 layout and density pictures in img/.

@@ -79,8 +79,10 @@ In short:
   the routed database.
 - Clock slew behind some clock gates (292 ps against 150 ps at the typical
   corner), two SRAM outputs over their load limit and two antenna nets.
-- The RTL comparison (`rtl`) of the combiner's split products and the
-  estimators' products, whose cause has not been found.
+- The RTL comparison (`rtl`) of the combiner's split products. Synthesis
+  renumbered register bits above constant lanes, so the check paired wrong
+  bits. The synthesis script now keeps the RTL bit names, and the check
+  waits for a layout built from it.
 - The hand-off views (`make handoff`: abstract LEF, Liberty and SPEF per
   corner, netlist, SDC, GDS) are built from this database but not yet
   checked by a level above. Their SPEF comes from the flow's RC rules,
