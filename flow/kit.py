@@ -3,8 +3,8 @@
 
     kit.py OUT.tcl MACRO ...
 
-Paths, layers and tracks are read from $PDK_ROOT, so nothing from the kit is
-kept in the repository. The output is rewritten only when its content changes.
+Paths, layers and tracks are read from $PDK_ROOT and the OpenROAD platform
+under $FLOW_HOME, so nothing from the kit is kept in the repository. The output is rewritten only when its content changes.
 """
 import hashlib
 import os
@@ -56,9 +56,15 @@ def main(out, macros):
     cell_lef = need(cells / "lef/sg13g2_stdcell.lef")
     macro_lefs = [need(srams / f"lef/{m}.lef") for m in macros]
     macro_gds = [need(srams / f"gds/{m}.gds") for m in macros]
+    # Standard-cell Liberty from the OpenROAD platform, the revision sign-off times with. The
+    # PDK's newer revision has other pin capacitance ranges, and the flow read setup 0.33 ns
+    # and hold 0.06 ns worse than sign-off on the same layout. The SRAM views are the PDK's.
+    if "FLOW_HOME" not in os.environ:
+        sys.exit("kit.py: FLOW_HOME is not set")
+    platform_libs = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
     libs = {}
     for corner, (cell_tag, sram_tag) in CORNERS.items():
-        libs[corner] = [need(cells / f"lib/sg13g2_stdcell_{cell_tag}.lib")]
+        libs[corner] = [need(platform_libs / f"sg13g2_stdcell_{cell_tag}.lib")]
         libs[corner] += [need(srams / f"lib/{m}_{sram_tag}.lib") for m in macros]
 
     # Tracks as the kit sets them for its own flow: on Metal1 to Metal5, 0.48 across the
