@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_libraries
 global_connect
 set block [ord::get_db_block]

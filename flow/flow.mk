@@ -102,7 +102,7 @@ $(BUILD)/$(2).key: $(3) $(OPENROAD_COMMON) FORCE
 $(BUILD)/$(2).odb: $(BUILD)/$(2).key
 	$(OPENROAD_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -h "^[A-Z][a-z]*:" $(BUILD)/logs/$(1).log || true
+	@grep -h "^[A-Z][A-Za-z]*:" $(BUILD)/logs/$(1).log || true
 endef
 
 $(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,flow/scan.tcl $(SDC_FILES)))
@@ -118,12 +118,24 @@ $(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES),MAX_
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     DRT_END_ITER=$(DRT_END_ITER)))
 
-# Detailed routing and finish join the same way, each starting from the database before it
+# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics
+ECO_HOLD_MARGIN ?= 0.025
+ECO_SETUP_MARGIN ?= 0.05
+ECO_ROUNDS ?= 2
+export ECO_HOLD_MARGIN
+export ECO_SETUP_MARGIN
+export ECO_ROUNDS
+RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
 
-.PHONY: finish gds handoff
+.PHONY: eco finish gds handoff
+
+eco: $(BUILD)/eco.odb
+$(eval $(call openroad_stage,eco,eco,$(BUILD)/route.odb,$(SDC_FILES) flow/extract.tcl $(RCX_RULES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+    DRT_END_ITER=$(DRT_END_ITER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)))
 
 finish: $(BUILD)/final.odb
-$(eval $(call openroad_stage,finish,final,$(BUILD)/route.odb,$(SDC_FILES)))
+$(eval $(call openroad_stage,finish,final,$(BUILD)/eco.odb,$(SDC_FILES)))
 
 # GDS: the final DEF with the kit's cell and SRAM layouts
 gds: $(BUILD)/final.gds
@@ -140,8 +152,6 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export RCX_RULES
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 # First line of the abstract and the timing models. The LEF is compared word for word with its
