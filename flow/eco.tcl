@@ -478,6 +478,15 @@ load_timing $build/route.odb $build/eco_before
 puts "ECO: timed on extracted parasitics at [elapsed]"
 report_figures before
 
+# Wire RC for the resizer's own estimates: repair_timing -setup refuses to run without it
+# (RSZ-0089). Timing itself stays on the extracted parasitics.
+foreach layer $kit(layer_rc) {
+    lassign $layer name resistance capacitance
+    set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set changed 0
 set routed 0
 for {set round 1} {$round <= $rounds} {incr round} {
