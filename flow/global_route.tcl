@@ -43,9 +43,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
-# Antennas: layer changes and diodes while the rows still have room, so that the detailed router
-# runs once. At a margin of 20% the detailed routes still broke the ratio on 42 nets.
-repair_antennas -iterations 5 -ratio_margin 35
+# Antennas: diodes while the rows still have room, so that the detailed router runs once. With
+# layer changes (jumpers) as well, this check passed but the detailed routes broke the ratio on
+# 44 nets, long Metal4 runs round the macro column: the router does not keep to a jumper's guide.
+# A diode guards its net whatever the route.
+repair_antennas -iterations 5 -ratio_margin 35 -diode_only
 check_placement -verbose
 check_antennas -report_file $reports/grt_antenna.rpt
 global_connect
