@@ -208,6 +208,50 @@ parasitics.
      - 94,545 placed
      - 64.9%
      - Detailed routing
+   * - obstructions over the SRAMs, read registers at their pins, clock wires cut
+     - e139e88
+     - global route
+     - -0.758
+     - -12.6
+     - +0.007
+     - 0
+     - not routed
+     - 
+     - 65%
+     - Routing over the buffer macros
+   * - the same, detailed route and antenna rounds
+     - 326d68b
+     - detailed route, failed gate
+     - 
+     - 
+     - 
+     - 0
+     - 0 after the first route, 7 after the diode rounds (net2948 over slot 2)
+     - 
+     - 
+     - Antenna repair
+   * - platform Liberty, arrays mapped before synth
+     - bdab3c0 (branch of 326d68b)
+     - global route
+     - -0.171
+     - -0.86
+     - -0.052
+     - 0
+     - not routed
+     - 74,178 synthesized
+     - 
+     - Antenna repair
+   * - the same, antenna diodes only at global route
+     - b26fbaf
+     - global route
+     - -0.098
+     - -0.41
+     - +0.023
+     - 0
+     - not routed
+     - 
+     - 
+     - Antenna repair
 
 The trial synthesis over NUM_TAPS is in its own record. Sign-off figures of
 the routed run are in runs/signoff.csv and signoff/pending. Excerpts of the
