@@ -705,6 +705,19 @@ The flow cuts every clock wire into lengths of at most 400 um with buffers
 once the tree is built.
 
 
+Timing after routing
+====================
+
+The flow times with the standard-cell Liberty of the OpenROAD platform, the
+revision that sign-off reads. After detailed routing the eco stage extracts
+the parasitics as sign-off does (the kit's OpenRCX rules, with the
+capacitance 12% above nominal at the slow corner and 12% below at the fast
+one), repairs setup by sizing and hold with delay cells in both modes, routes
+the changed nets again and extracts once more. Every decision after routing
+is taken on those parasitics, since the placement estimate differed from the
+extraction by several hundred picoseconds on this block.
+
+
 Timing budget
 =============
 

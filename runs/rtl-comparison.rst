@@ -114,3 +114,10 @@ among them). The five left are control bits whose cone passes through the
 SRAM macro, which the proof cannot model. The derotator and the demapper
 were not proved, and we did not audit every register that synthesis
 removes.
+
+Result
+------
+
+The sign-off run of the routed database of b26fbaf, synthesized with the
+arrays mapped first, passed ``rtl`` (35 minutes of the run). The pending row
+was removed.

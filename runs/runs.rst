@@ -252,6 +252,28 @@ parasitics.
      - 
      - 
      - Antenna repair
+   * - the same, detailed route and sign-off
+     - b26fbaf
+     - GDS and sign-off
+     - -0.219 (sign-off)
+     - -0.885 (sign-off)
+     - -0.060 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 93,249 placed
+     - 64.5%
+     - Timing after routing and the ECO stage
+   * - ECO stage on the same
+     - 8e03c64
+     - ECO, two rounds
+     - -0.031 (extracted)
+     - -0.031 (extracted)
+     - -0.021 (extracted)
+     - 0
+     - 0 router markers
+     - 102 cells changed
+     - 
+     - Timing after routing and the ECO stage
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own. Sign-off figures of

@@ -10,56 +10,55 @@ register-set delay after each symbol's start marker. The same RTL is
 synthesized for sky130 as the reference. The design is one flat level with
 eight SRAM macros.
 
-![routed layout of commit 0ee7ee4, the eight SRAM macros at the edges and in the middle](runs/img/routed_0ee7ee4.png)
+![routed layout of commit b26fbaf, the eight SRAM macros at the edges and in the middle](runs/img/routed_b26fbaf.png)
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit b90df52 (NUM_TAPS
 2, all eight macros) and passes all twelve bench runs, mutants and coverage
-in CI. The outline was derived from the frozen RTL's synthesized cell area
-(doc/plan.rst, Floorplan). The layout of commit 2e9c4f6 (`make gds`) is
-routed and streamed to GDS, and one complete `signoff run
-signoff/ofdmrx.toml` was made on it in both modes at every corner, with the
-verdict SIGNOFF FAIL (20 checks passed). Setup is met everywhere with
-extracted parasitics (+0.291 ns), and IR drop, power (118.3 mW on the
-sustained workload), gate-level simulation, equivalence, crossings and the
-timing set-up checks pass. The one failure not in signoff/pending, ten
-AHB input bits that the slave does not read (structure), is now listed under
-[[allow]] with its reason and passes in a run of that check alone. What fails is
-listed in signoff/pending: router markers and shorts over the middle buffer
-macros (and the LVS shorts they cause), two antenna nets, two SRAM output
-loads, small hold misses, clock slew behind some clock gates, and the
-comparison of the final netlist with the RTL, which finds 428 registers of
-the combiner's products that differ and leaves 1,218 undecided although
-both netlists pass the bench and equal each other. The runs and
+in CI. The outline is fixed at the frozen synthesis (doc/plan.rst,
+Floorplan). The layout of commit b26fbaf was routed with no router marker
+and no antenna net and streamed to GDS, and one complete `signoff run
+signoff/ofdmrx.toml` on it ended with SIGNOFF FAIL: every check passed but
+timing (`slack`, in signoff/pending) and `record`, whose table still holds
+the previous run's figures. DRC, LVS, antennas, routing, clock slew,
+electrical limits, the RTL comparison, equivalence, gate-level simulation,
+crossings, IR drop and power all pass. Setup misses by 0.219 ns at the slow
+corner on 11 endpoints and hold by up to 0.060 ns on up to 41, in both modes.
+The ECO stage after routing (`make eco`) repairs both on sign-off's own
+extraction and reached -0.031 ns of setup and -0.021 ns of hold at the fast
+corner, one endpoint each, after its two rounds; sign-off has not been run on
+its database yet. Every own check passes on the same layout. The runs and
 their records are in runs/ (start with runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the named commit's runs. Sign-off figures are from the
-`signoff run` of commit 2e9c4f6 on the routed database; flow figures use
-the flow's estimated parasitics.
+Sign-off figures are from the `signoff run` of the routed database of commit
+b26fbaf (before the ECO stage). The ECO figures are the stage's own, on the
+same extraction as sign-off (its figures before repair equal sign-off's to
+the picosecond).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at the slow corner | 8.70 ns, setup slack >= 0 | +0.291 ns, met in both modes at the slow, typical and fast corners | `signoff run`, 2e9c4f6 |
-| hold | >= 0 with 50 ps uncertainty, every corner | -0.083 ns slow, -0.059 ns fast, 20 to 31 endpoints | `signoff run`, 2e9c4f6 |
-| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | bench run workload, b90df52 |
-| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst of every run | bench, b90df52 |
-| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | `make latency-check`, b90df52 |
+| core clock at the slow corner | 8.70 ns, setup slack >= 0 | -0.219 ns on 11 endpoints; -0.031 ns on 1 after the ECO stage | `signoff run`, b26fbaf; `make eco`, 8e03c64 |
+| hold | >= 0 with 50 ps uncertainty, every corner | -0.044 ns slow, -0.025 ns typical, -0.060 ns fast; -0.021 ns fast on 1 endpoint after the ECO stage | `signoff run`, b26fbaf; `make eco`, 8e03c64 |
+| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | bench workload run, b26fbaf |
+| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst of every run | bench, b26fbaf |
+| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | `make latency-check`, b26fbaf |
 | phase loop update | within one symbol | 114 to 137 cycles after the symbol's last subcarrier | `make latency-check`, b90df52 |
-| instances | about 32,000 | 74,201 synthesized, 94,545 placed without fill and diodes | synthesis and finish stage, 2e9c4f6 |
-| outline | 1.8:1, 52% starting utilization | core 2,926.1 x 1,625.4 um (1.80), 52% at the floorplan, 0.649 routed | floorplan and `make clock-check`, 2e9c4f6 |
-| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | held by the flow and the floorplan check | floorplan check |
-| global routing | no overflow | 0 | global route, 0ee7ee4 |
-| detailed routing, DRC, LVS | clean | 1,579 router markers and 65 shorts over the middle macros; DRC 41 markers, LVS 2 shorts, both from them | `signoff run`, 2e9c4f6 |
-| power | from the sustained workload | 118.3 mW | `signoff run`, 2e9c4f6 |
-| antennas | clean | 2 nets over the ratio | `signoff run`, 2e9c4f6 |
-| static IR drop | 3% per rail | passes, fed at 624 points per net (signoff/power_sources.toml) | `signoff run`, 2e9c4f6 |
-| port registers | within 500 ps of the mean clock arrival | -114 to +161 ps (core clock), -10 to +23 ps (fabric clock) | `make clock-check` on final.odb, 2e9c4f6 |
-| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | `make scan-check` on final.v, 2e9c4f6 |
-| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin of the workload | `make result1`, b90df52 |
-| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each, in doc/port_table.rst | `make port-table`, b90df52 |
+| instances | about 32,000 | 74,170 synthesized, 93,249 placed without fill | `signoff run`, b26fbaf |
+| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | floorplan and `signoff run`, b26fbaf |
+| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | `signoff run`, b26fbaf |
+| global routing | no overflow | 0 | global route, b26fbaf |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run`, b26fbaf |
+| power | from the sustained workload | 119.7 mW | `signoff run`, b26fbaf |
+| antennas | clean | 0 nets over the ratio | `signoff run`, b26fbaf |
+| static IR drop | 3% per rail | 0.16% (1.96 mV), fed at 624 points per net (signoff/power_sources.toml) | `signoff run`, b26fbaf |
+| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | `signoff run`, b26fbaf |
+| port registers | within 500 ps of the mean clock arrival | passes (`clocks`) | `signoff run` and `make clock-check`, b26fbaf |
+| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | `make scan-check` on final.v, b26fbaf |
+| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin of the workload | `make result1` on synth.v, b26fbaf |
+| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each, in doc/port_table.rst | `make port-table`, b26fbaf |
 
 NUM_TAPS is 2. Every value from 2 to 5 gives about twice the planned
 instance count (the NUM_TAPS trial in runs/), so the instance figure
@@ -70,23 +69,19 @@ stays above the plan with NUM_TAPS set.
 Every miss of the sign-off run stands in signoff/pending with its figure.
 In short:
 
-- Routing over the middle buffer macros. Nets between the north and south
-  channels cross the slot 2 and slot 3 pair, and the router left shorts and
-  spacing markers against the macros' supply pins and grid there. The
-  detailed router is stopped after ten rounds, since its markers stopped
-  falling at about 150 to 400 with 7 to 14 minutes a round.
-- Hold misses of up to 83 ps on 20 to 31 endpoints, to be repaired by ECO on
-  the routed database.
-- Clock slew behind some clock gates (292 ps against 150 ps at the typical
-  corner), two SRAM outputs over their load limit and two antenna nets.
-- The RTL comparison (`rtl`) of the combiner's split products. Synthesis
-  renumbered register bits above constant lanes, so the check paired wrong
-  bits. The synthesis script now keeps the RTL bit names, and the check
-  waits for a layout built from it.
-- The hand-off views (`make handoff`: abstract LEF, Liberty and SPEF per
-  corner, netlist, SDC, GDS) are built from this database but not yet
-  checked by a level above. Their SPEF comes from the flow's RC rules,
-  which hold one nominal corner, so the three SPEF files are the same.
+- Timing. Setup misses by 0.219 ns on the coefficient table's select path
+  (long fanout chains of sg13g2_buf_1 and 0.39 ns of clock skew against it)
+  and hold by up to 0.060 ns. The ECO stage brings both within about 30 ps
+  of zero, but not to zero, in its two rounds. Its database has not been
+  through sign-off.
+- runs/signoff.csv holds the figures of the previous sign-off run; it is
+  renewed with `--record` on the closing run.
+- The flow reads the OpenROAD platform's standard-cell Liberty, the
+  revision sign-off times with. The PDK's newer revision had made the
+  flow read setup 0.33 ns worse than sign-off on the same layout.
+- Detailed routing still needs one round of antenna diodes after the first
+  route: global route's own antenna check does not see the routes taken
+  round the macro column (runs/antennas.rst).
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
@@ -116,8 +111,9 @@ synthesis).
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 checks, `signoff run signoff/ofdmrx.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
-its gate (`make ci-place`), `signoff run --early` on the placed database and
-the floorplan check.
+its gate (`make ci-place`), and `signoff run --early` and the floorplan
+check on the legalized global placement. The source checks and the flow run
+side by side; from a clean clone of commit 1170e18 CI took 382 s.
 
 | target | what it does |
 |---|---|
@@ -126,5 +122,8 @@ the floorplan check.
 | `make synth-sky130` | the sky130 reference synthesis |
 | `make cases` | regenerates tests/cases from the model |
 | `make ci` | the checks of every landing |
+| `make eco` | setup and hold repair on the routed database, on extracted parasitics |
+| `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode |
+| `make views` | checks the abstract and copies it and the Liberty models into views/ |
 | `make signoff` | layout to GDS and the hand-off views, `signoff run`, then the own checks |
 | `make own-checks` | scan shift, four-state, Result 1, port table, latency and clock checks |
