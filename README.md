@@ -105,8 +105,10 @@ In short:
 
 The project needs the installed `signoff` command (the sign-off tool), Yosys
 with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
-NumPy, and the IHP SG13G2 kit under `$PDK_ROOT` (sky130A for the reference
-synthesis).
+NumPy, the IHP SG13G2 kit under `$PDK_ROOT` (sky130A for the reference
+synthesis), and the OpenROAD flow scripts under `$FLOW_HOME`, whose IHP
+platform holds the standard-cell Liberty that the flow and sign-off time
+with.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 checks, `signoff run signoff/ofdmrx.toml --only
