@@ -13,8 +13,10 @@ needs in order to place, power, time and set up the block.
 The block is not yet signed off (see the targets and results table of the
 README). The figures below are read from the final database of commit
 2e9c4f6 and from the runs on it that each table names (``make handoff``,
-``make model-check-views`` and the sign-off run of that commit). They will
-be replaced by those of the closing database.
+``make model-check-views`` and the sign-off run of that commit). The pin
+map and the supply straps written by ``make handoff`` on the ECO database of
+commit 8e03c64 are identical to those of 2e9c4f6. The timing figures have
+not been brought to that database yet.
 
 
 Outline
@@ -458,12 +460,12 @@ What rests on estimates
   leaves out glitch power.
 * The insertion delays and the port-register offsets of ``make clock-check``
   used estimated parasitics.
-* The flow's cell libraries are the PDK's revision 0.1.4 and sign-off reads
-  revision 0.1.3 of the OpenROAD flow's platform. Their delays are the same
-  but their pin capacitance ranges differ, and the slow model's arcs move by
-  up to 104 ps between them (the run record Timing model check). The models
-  are written with the flow's libraries.
-* Every figure here is from the database of 2e9c4f6, which still has router
-  markers, hold misses and antenna nets (README). The closing database will
-  move the timing figures, and may move pins, straps and tie cells if its
-  flow changes.
+* On 2e9c4f6 the flow's cell libraries were the PDK's revision 0.1.4 while
+  sign-off reads revision 0.1.3 of the OpenROAD flow's platform. Their
+  delays are the same but their pin capacitance ranges differ, and the slow
+  model's arcs moved by up to 104 ps between them (the run record Timing
+  model check). From commit bdab3c0 the flow, and so the models in views/,
+  use the platform's revision.
+* The timing figures here are from the database of 2e9c4f6, which had
+  router markers, hold misses and antenna nets. The ECO database of
+  8e03c64 routes clean and has its own timing (README).

@@ -1,15 +1,9 @@
-# ECO after detailed routing: hold repair on the routed database, timed on extracted parasitics only.
-# Reads BUILD/route.odb and writes BUILD/eco.odb, or BUILD/eco_failed.odb when router markers or
-# antenna nets are left. ECO_GATE_WARN turns that failure into a warning, to try the stage on a
-# database whose route was never clean. ECO_HOLD_MARGIN (ns, 0.025) is the margin the repair aims
-# at; ECO_ROUNDS (2) bounds the rounds of repair, routing and extraction while hold still fails.
-#
+# ECO after detailed routing: setup by sizing and hold by delay cells, timed on extracted parasitics
+
 # Nothing here calls estimate_parasitics: every figure and every choice of endpoints comes from
-# OpenRCX, extracted as sign-off extracts. The resizer itself has no extractor: while it works, the
-# nets it has just cut or made carry no wire (this version's parasitics source for a routed design
-# re-estimates an edited net on its incremental global route, and the stage sets no layer RC for
-# that). A delay cell is therefore seen a little faster than it will be once routed, which errs on
-# the side of hold, and each round is judged again on a fresh extraction.
+# OpenRCX, extracted as sign-off extracts. While the resizer works, the nets it has just cut or
+# made are seen through its own wire RC estimate, and each round is judged again on a fresh
+# extraction.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir common.tcl]

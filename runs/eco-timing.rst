@@ -60,7 +60,29 @@ equal sign-off's to the picosecond.
      - -0.021
      - 1 setup, 1 hold
 
-Router markers after the stage: 0. What is not done: sizing alone does not
-close the last setup endpoint, and the hold endpoint left at the fast corner
-was not mended by the stage's own delay-cell pass. Sign-off has not yet been
-run on the ECO database.
+Router markers after the stage: 0. The complete sign-off run on the ECO
+database (``signoff run --record``) gave the same two misses to the
+picosecond and passed every other timing item:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.030963 ns (at least 0),
+       u_chest0.total_i[51]$_DFF_P_/Q to u_chest0.fresh_i[10]$_SDFF_PN1_/D;
+       1 of 27181 endpoints miss
+  fail hold/func/fast_1p32V_m40C: -0.02086 ns (at least 0),
+       u_symbuf.u_slot1.read_word[62]$_DFF_P_/Q to u_mrc.cmb_index[9]$_DFF_P_/SCD;
+       1 of 26095 endpoints miss
+
+The hold endpoint is a scan connection. Its capture flop hangs behind the
+combiner's output clock gate and a wire buffer and is clocked 0.4 ns after
+its launch flop. Both paths are in paths_8e03c64.txt.
+
+What is not done: sizing alone does not close the last setup endpoint, and
+the stage's own delay-cell pass did not mend the hold endpoint. A third
+round was not run, since it would not have ended with its sign-off within
+the session. Two weaknesses of the stage are known. Each route also routes
+again about 850 untouched nets whose wires the router cannot read back
+(DRT-1010), and the list of such nets is not cleared between rounds, so a
+later round routes the earlier ones again. The header comment of
+flow/eco.tcl was shortened after the run; the script is otherwise the one
+that made the database.

@@ -263,16 +263,16 @@ parasitics.
      - 93,249 placed
      - 64.5%
      - Timing after routing and the ECO stage
-   * - ECO stage on the same
+   * - ECO stage on the same, sign-off
      - 8e03c64
-     - ECO, two rounds
-     - -0.031 (extracted)
-     - -0.031 (extracted)
-     - -0.021 (extracted)
+     - GDS and sign-off
+     - -0.031 (sign-off)
+     - -0.031 (sign-off)
+     - -0.021 (sign-off)
      - 0
-     - 0 router markers
+     - 0 router markers, LVS clean, DRC in the record
      - 102 cells changed
-     - 
+     - 64.5%
      - Timing after routing and the ECO stage
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL

@@ -18,30 +18,24 @@ The block is **not signed off**. The RTL is frozen at commit b90df52 (NUM_TAPS
 2, all eight macros) and passes all twelve bench runs, mutants and coverage
 in CI. The outline is fixed at the frozen synthesis (doc/plan.rst,
 Floorplan). The layout of commit b26fbaf was routed with no router marker
-and no antenna net and streamed to GDS, and one complete `signoff run
-signoff/ofdmrx.toml` on it ended with SIGNOFF FAIL: every check passed but
-timing (`slack`, in signoff/pending) and `record`, whose table still holds
-the previous run's figures. DRC, LVS, antennas, routing, clock slew,
-electrical limits, the RTL comparison, equivalence, gate-level simulation,
-crossings, IR drop and power all pass. Setup misses by 0.219 ns at the slow
-corner on 11 endpoints and hold by up to 0.060 ns on up to 41, in both modes.
-The ECO stage after routing (`make eco`) repairs both on sign-off's own
-extraction and reached -0.031 ns of setup and -0.021 ns of hold at the fast
-corner, one endpoint each, after its two rounds; sign-off has not been run on
-its database yet. Every own check passes on the same layout. The runs and
-their records are in runs/ (start with runs/runs.rst).
+and no antenna net, the ECO stage (commit 8e03c64) repaired its timing on
+extracted parasitics, and one complete `signoff run signoff/ofdmrx.toml
+--record` on that database passed every check except `slack`, which is in
+signoff/pending: setup misses by 0.031 ns on 1 of 27,181 endpoints at the
+slow corner and hold by 0.021 ns on 1 endpoint at the fast corner. DRC, LVS,
+antennas, routing, clock slew, electrical limits, the RTL comparison,
+equivalence, gate-level simulation, crossings, IR drop and power all pass.
+The runs and their records are in runs/ (start with runs/runs.rst).
 
 ## Targets and results
 
-Sign-off figures are from the `signoff run` of the routed database of commit
-b26fbaf (before the ECO stage). The ECO figures are the stage's own, on the
-same extraction as sign-off (its figures before repair equal sign-off's to
-the picosecond).
+Sign-off figures are from the `signoff run` of the ECO database of commit
+8e03c64 (runs/signoff.csv), unless a row names another run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at the slow corner | 8.70 ns, setup slack >= 0 | -0.219 ns on 11 endpoints; -0.031 ns on 1 after the ECO stage | `signoff run`, b26fbaf; `make eco`, 8e03c64 |
-| hold | >= 0 with 50 ps uncertainty, every corner | -0.044 ns slow, -0.025 ns typical, -0.060 ns fast; -0.021 ns fast on 1 endpoint after the ECO stage | `signoff run`, b26fbaf; `make eco`, 8e03c64 |
+| core clock at the slow corner | 8.70 ns, setup slack >= 0 | -0.031 ns on 1 endpoint (-0.219 ns on 11 before the ECO stage) | `signoff run`, 8e03c64 (b26fbaf) |
+| hold | >= 0 with 50 ps uncertainty, every corner | -0.021 ns at the fast corner on 1 endpoint (-0.060 ns on 41 before the ECO stage) | `signoff run`, 8e03c64 (b26fbaf) |
 | throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | bench workload run, b26fbaf |
 | latency | LLR_DELAY after the start marker, independent of the map | exact on every burst of every run | bench, b26fbaf |
 | buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | `make latency-check`, b26fbaf |
@@ -69,13 +63,10 @@ stays above the plan with NUM_TAPS set.
 Every miss of the sign-off run stands in signoff/pending with its figure.
 In short:
 
-- Timing. Setup misses by 0.219 ns on the coefficient table's select path
-  (long fanout chains of sg13g2_buf_1 and 0.39 ns of clock skew against it)
-  and hold by up to 0.060 ns. The ECO stage brings both within about 30 ps
-  of zero, but not to zero, in its two rounds. Its database has not been
-  through sign-off.
-- runs/signoff.csv holds the figures of the previous sign-off run; it is
-  renewed with `--record` on the closing run.
+- Timing. One setup endpoint (-0.031 ns, the first estimator's smoothing
+  adder) and one hold endpoint (-0.021 ns at the fast corner, a scan
+  connection captured behind the combiner's output clock gate) are left
+  after the ECO stage's two rounds.
 - The flow reads the OpenROAD platform's standard-cell Liberty, the
   revision sign-off times with. The PDK's newer revision had made the
   flow read setup 0.33 ns worse than sign-off on the same layout.
