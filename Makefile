@@ -59,6 +59,6 @@ signoff: gds handoff
 
 own-checks:
 	@status=0; \
-	for check in scan-check xcheck result1 port-table latency-check clock-check; do \
+	for check in scan-check xcheck result1 port-table latency-check clock-check model-check-views; do \
 	    $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status

@@ -6,7 +6,9 @@ PYTHON ?= python3
 BUILD ?= build/ofdmrx
 SKY130_OUT ?= build/sky130
 CHECKS_OUT ?= build/checks
-IHP_NETLIST ?= $(BUILD)/synth.v
+# Both port results are taken on the routed netlist, which the finish stage writes beside final.odb
+IHP_NETLIST ?= $(BUILD)/final.v
+XCHECK_NETLIST ?= $(BUILD)/synth.v
 SKY130_NETLIST ?= $(SKY130_OUT)/synth.v
 # Verilator threads for result1, split between the two builds
 CHECK_JOBS ?= 4
@@ -14,13 +16,16 @@ CHECK_JOBS ?= 4
 .PHONY: xcheck result1 port-table
 
 # Four-state idle and register access, RTL and IHP netlist
-xcheck: $(IHP_NETLIST)
-	$(PYTHON) scripts/xcheck.py --netlist $(IHP_NETLIST) --out $(CHECKS_OUT)/xcheck
+xcheck: $(XCHECK_NETLIST)
+	$(PYTHON) scripts/xcheck.py --netlist $(XCHECK_NETLIST) --out $(CHECKS_OUT)/xcheck
 
-# Result 1: both netlists, same workload, every output pin every core cycle
+# Result 1: both netlists, same workload, every output pin every core cycle. The routed netlist has
+# its chains stitched, so in functional mode scan_out shows the last flop of each chain, where the
+# sky130 netlist, synthesized without scan, ties it low. scan-check covers those pins.
+RESULT1_IGNORE ?= scan_out
 result1: $(IHP_NETLIST) $(SKY130_NETLIST)
 	$(PYTHON) scripts/result1.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) \
-	    --out $(CHECKS_OUT)/result1 --jobs $(CHECK_JOBS)
+	    --out $(CHECKS_OUT)/result1 --jobs $(CHECK_JOBS) $(addprefix --ignore ,$(RESULT1_IGNORE))
 
 # Result 2: memories and clock gates of both netlists
 port-table: $(IHP_NETLIST) $(SKY130_NETLIST)

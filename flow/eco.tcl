@@ -235,6 +235,69 @@ proc mend_hold {margin} {
     return $mended
 }
 
+# Sizing can leave an endpoint whose worst path has a weak gate driving a long wire, which sizing
+# cannot mend where the kit has no larger cell of that function. The gate with the slowest output
+# transition on that path gets a buffer beside it, so that it drives a short wire and the buffer
+# drives the long one. The endpoints are taken from the extracted parasitics read last.
+proc mend_setup {} {
+    global block
+    set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set micron [$block getDbUnitsPerMicron]
+    set mended 0
+    set done [dict create]
+    foreach scene $::eco_scenes {
+        foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000 \
+                              -endpoint_path_count 1 -slack_max 0.0] {
+            set endpoint [get_property $path_end endpoint]
+            set name [get_full_name $endpoint]
+            if {[get_property $path_end slack] >= 0.0 || [dict exists $done $name]} {
+                continue
+            }
+            dict set done $name 1
+            set driver ""
+            set slowest 0.3
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                    continue
+                }
+                set slew [get_property $pin slew_max]
+                if {$slew > $slowest} {
+                    set slowest $slew
+                    set driver $pin
+                }
+            }
+            set before [worst_at $endpoint max]
+            if {$driver eq ""} {
+                puts [format "Warning: ECO: %s keeps setup %.4f ns: no output on its path is slower than 0.3 ns" \
+                    $name $before]
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            lassign [$inst getLocation] x y
+            set index [incr ::eco_setup_buffers]
+            set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell [lindex $cells 0] \
+                            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                            -buffer_name eco_setup_$index -net_name eco_setup_net_$index]
+            set kept [lindex $cells 0]
+            set best [worst_at $endpoint max]
+            foreach cell [lrange $cells 1 end] {
+                replace_cell $buffer $cell
+                set slack [worst_at $endpoint max]
+                if {$slack > $best} {
+                    set best $slack
+                    set kept $cell
+                }
+            }
+            replace_cell $buffer $kept
+            puts [format "ECO: %s: %s after %s (output transition %.3f ns), setup %.4f ns before, %.4f ns in the resizer's view" \
+                $name [get_full_name $buffer] [get_full_name $driver] $slowest $before $best]
+            incr mended
+        }
+    }
+    return $mended
+}
+
 proc signal_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -258,11 +321,22 @@ proc eco_round {round} {
 
     remove_fillers
     global_route -start_incremental
+
+    # From the second round, the endpoints still failing on the fresh extraction are mended first.
+    # The resizer reads a net it has touched through its wire estimate, and in one run it took an
+    # endpoint for mended (0.025 ns) that the extraction after routing read at -0.021 ns, with no
+    # cell inserted on its path.
+    set ::eco_mended 0
+    set ::eco_setup_buffers 0
+    if {$round > 1} {
+        mend_setup
+        mend_hold $hold_margin
+    }
+
     # Setup first, by sizing and pin swaps only, so that no new wire crosses the block
     repair_timing -setup -setup_margin $::setup_margin -skip_buffering -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
     set hold_cells [rsz::hold_buffer_count]
-    set ::eco_mended 0
     for {set pass 1} {$pass <= 3 && [llength [dict keys [hold_endpoints 0.0]]]} {incr pass} {
         mend_hold $hold_margin
     }
@@ -285,8 +359,8 @@ proc eco_round {round} {
         dict set names $name 1
     }
     set summary [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "]
-    puts "ECO: round $round: repair_timing inserted $hold_cells hold cells and the endpoints it left\
-          took $::eco_mended delay cells: [llength $changed] cells in all ([expr {$summary eq "" ? "none" : $summary}]) at [elapsed]"
+    puts "ECO: round $round: repair_timing inserted $hold_cells hold cells, $::eco_setup_buffers buffers went\
+          on setup paths and $::eco_mended delay cells on hold endpoints: [llength $changed] cells in all ([expr {$summary eq "" ? "none" : $summary}]) at [elapsed]"
     if {![llength $changed]} {
         global_route -end_incremental
         filler_placement $::kit(fill)
@@ -342,6 +416,7 @@ proc eco_round {round} {
 # in the wires as the router wrote them, before any extraction has re-ordered them.
 proc note_unreadable_wires {} {
     global block
+    set ::eco_unreadable [dict create]
     set found 0
     set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {

@@ -121,7 +121,7 @@ $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MA
 # ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics
 ECO_HOLD_MARGIN ?= 0.025
 ECO_SETUP_MARGIN ?= 0.05
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 export ECO_HOLD_MARGIN
 export ECO_SETUP_MARGIN
 export ECO_ROUNDS

@@ -202,11 +202,12 @@ def read_trace(path):
     return rows
 
 
-def compare(ihp, sky130):
+def compare(ihp, sky130, ignored=()):
     differences = []
     for ihp_row, sky130_row in zip(ihp, sky130):
-        if ihp_row != sky130_row:
-            fields = [FIELDS[i] for i in range(1, len(FIELDS)) if ihp_row[i] != sky130_row[i]]
+        fields = [FIELDS[i] for i in range(1, len(FIELDS))
+                  if FIELDS[i] not in ignored and ihp_row[i] != sky130_row[i]]
+        if ihp_row[0] != sky130_row[0] or fields:
             differences.append((ihp_row[0], fields, ihp_row, sky130_row))
     return differences
 
@@ -221,7 +222,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--build-timeout", type=int, default=900)
     parser.add_argument("--run-timeout", type=int, default=300)
+    parser.add_argument("--ignore", action="append", default=[], metavar="FIELD",
+                        help="an output left out of the comparison, such as scan_out of a netlist with stitched chains")
     args = parser.parse_args()
+    unknown = [field for field in args.ignore if field not in FIELDS[1:]]
+    if unknown:
+        print(f"result1: FAIL, no output field {', '.join(unknown)} in the trace")
+        return 1
 
     out = Path(args.out)
     started = time.time()
@@ -269,7 +276,7 @@ def main():
         return 1
 
     ihp, sky130 = traces["ihp"], traces["sky130"]
-    differences = compare(ihp, sky130)
+    differences = compare(ihp, sky130, args.ignore)
     status = 0
     if failed_benches:
         print(f"result1: the bench fails on the {' and '.join(failed_benches)} netlist, see {out}/run_*.log")
@@ -285,8 +292,8 @@ def main():
             print(f"    sky130 {' '.join(sky130_row[1:])}")
         status = 1
     if status == 0:
-        print(f"result1: PASS, {len(ihp)} core cycles identical on every output pin "
-              f"({time.time() - started:.0f} s)")
+        pins = "every output pin" + (f" but {', '.join(args.ignore)}" if args.ignore else "")
+        print(f"result1: PASS, {len(ihp)} core cycles identical on {pins} ({time.time() - started:.0f} s)")
     else:
         print(f"result1: FAIL ({time.time() - started:.0f} s)")
     return status
