@@ -51,12 +51,11 @@ LATENCY_JOBS ?= 2
 latency-check:
 	$(PYTHON) scripts/latency_check.py --out $(LATENCY_OUT) --jobs $(LATENCY_JOBS)
 
-# Utilization, clock skew at the port registers and insertion delay, on CLOCK_ODB. Parasitics are
-# estimated from the placement unless both SPEF files are given, for example the hand-off's
-# (CLOCK_SPEF_SLOW=$(BUILD)/handoff/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(BUILD)/handoff/$(TOP)_fast.spef).
+# Utilization, clock skew at the port registers and insertion delay, on CLOCK_ODB with the hand-off's
+# extracted parasitics. With both SPEF settings empty, parasitics are estimated from the placement.
 CLOCK_ODB ?= $(BUILD)/final.odb
-CLOCK_SPEF_SLOW ?=
-CLOCK_SPEF_FAST ?=
+CLOCK_SPEF_SLOW ?= $(HANDOFF)/$(TOP)_slow.spef
+CLOCK_SPEF_FAST ?= $(HANDOFF)/$(TOP)_fast.spef
 CLOCK_PORT_SKEW_PS ?= 500
 CLOCK_REPORT ?= $(BUILD)/reports/clock_check.txt
 

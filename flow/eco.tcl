@@ -298,6 +298,87 @@ proc mend_setup {} {
     return $mended
 }
 
+# Pins whose transition is within fraction of their limit in some scene: {pin name}. A rerouted
+# net can move a transition by a few ps, and in one run an SRAM write enable that had passed before
+# ended 0.3 ps over its 0.595 ns limit.
+proc slew_pins {fraction} {
+    set found [dict create]
+    foreach scene $::eco_scenes {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_count 200 -scenes $scene -digits 4
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]
+                && $slack < $fraction * $limit} {
+                dict set found $name $slack
+            }
+        }
+    }
+    return $found
+}
+
+proc slew_met {} {
+    expr {[dict size [slew_pins 0.0]] == 0}
+}
+
+# The driver of each pin near its transition limit goes up in drive strength until the pin has
+# slew_margin of its limit to spare. Where it is the largest cell of its kind, a buffer goes beside it.
+set ::slew_margin 0.05
+proc mend_slew {} {
+    set mended 0
+    dict for {name slack} [slew_pins $::slew_margin] {
+        # A bus pin of a macro is found by its plain name, a bracket in a cell's name only escaped
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_property $driver is_port]} {
+            puts "Warning: ECO: $name keeps transition slack [format %.4f $slack] ns: no single cell drives it"
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+            puts "Warning: ECO: $name keeps transition slack [format %.4f $slack] ns: $master has no drive strength"
+            continue
+        }
+        set larger {}
+        foreach cell [get_lib_cells */${stem}*] {
+            set cell_name [get_name $cell]
+            if {[regexp {^(.*_)(\d+)$} $cell_name -> cell_stem size] && $cell_stem eq $stem && $size > $strength
+                && [lsearch -exact $::kit(dont_use) $cell_name] < 0} {
+                lappend larger [list $size $cell_name]
+            }
+        }
+        set kept $master
+        foreach size_cell [lsort -integer -index 0 -unique $larger] {
+            set kept [lindex $size_cell 1]
+            replace_cell $inst $kept
+            if {![dict exists [slew_pins $::slew_margin] $name]} {
+                break
+            }
+        }
+        incr mended
+        if {$kept ne $master} {
+            puts "ECO: $name: [get_full_name $inst] from $master to $kept (transition slack [format %.4f $slack] ns before)"
+            continue
+        }
+
+        # The largest of its kind already: a buffer beside it drives the wire
+        set micron [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+        set index [incr ::eco_slew_buffers]
+        set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+                        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                        -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
+        puts "ECO: $name: [get_full_name $buffer] after [get_full_name $inst] ($master, transition slack [format %.4f $slack] ns before)"
+    }
+    return $mended
+}
+set ::eco_slew_buffers 0
+
 proc signal_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -332,6 +413,7 @@ proc eco_round {round} {
         mend_setup
         mend_hold $hold_margin
     }
+    set ::eco_slew_mended [mend_slew]
 
     # Setup first, by sizing and pin swaps only, so that no new wire crosses the block
     repair_timing -setup -setup_margin $::setup_margin -skip_buffering -verbose
@@ -360,7 +442,8 @@ proc eco_round {round} {
     }
     set summary [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "]
     puts "ECO: round $round: repair_timing inserted $hold_cells hold cells, $::eco_setup_buffers buffers went\
-          on setup paths and $::eco_mended delay cells on hold endpoints: [llength $changed] cells in all ([expr {$summary eq "" ? "none" : $summary}]) at [elapsed]"
+          on setup paths, $::eco_mended delay cells on hold endpoints and $::eco_slew_mended drivers went up for\
+          transitions: [llength $changed] cells in all ([expr {$summary eq "" ? "none" : $summary}]) at [elapsed]"
     if {![llength $changed]} {
         global_route -end_incremental
         filler_placement $::kit(fill)
@@ -559,7 +642,7 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 set changed 0
 set routed 0
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$round > 1 && [hold_met] && [setup_met]} {
+    if {$round > 1 && [hold_met] && [setup_met] && [slew_met]} {
         break
     }
     set count [eco_round $round]
@@ -598,6 +681,9 @@ if {$routed} {
 puts "ECO: $changed cells inserted or resized in $routed routed rounds; $markers router markers at [elapsed]"
 if {![hold_met]} {
     puts "Warning: ECO: hold still fails on the extracted parasitics"
+}
+if {![slew_met]} {
+    puts "Warning: ECO: [dict size [slew_pins 0.0]] pins are over their transition limit on the extracted parasitics"
 }
 
 # Gate: no router marker and no antenna net

@@ -77,12 +77,71 @@ The hold endpoint is a scan connection. Its capture flop hangs behind the
 combiner's output clock gate and a wire buffer and is clocked 0.4 ns after
 its launch flop. Both paths are in paths_8e03c64.txt.
 
-What is not done: sizing alone does not close the last setup endpoint, and
-the stage's own delay-cell pass did not mend the hold endpoint. A third
-round was not run, since it would not have ended with its sign-off within
-the session. Two weaknesses of the stage are known. Each route also routes
-again about 850 untouched nets whose wires the router cannot read back
-(DRT-1010), and the list of such nets is not cleared between rounds, so a
-later round routes the earlier ones again. The header comment of
-flow/eco.tcl was shortened after the run; the script is otherwise the one
-that made the database.
+Sizing alone did not close the last setup endpoint, and the stage's own
+delay-cell pass never ran on the hold endpoint. Each route of the stage also
+routed again about 850 untouched nets whose wires the router cannot read
+back (DRT-1010), and the list of such nets grew from round to round.
+
+The last two endpoints
+----------------------
+
+Both causes were read from the paths of the sign-off run and from the
+stage's log.
+
+* The setup path ends in an sg13g2_o21ai_1 (``_111161_``) that drives
+  49.2 fF of wire to its single load, ``u_chest0.fresh_i[10]``, with a
+  0.78 ns transition. The gate alone takes 0.75 ns and the slow edge
+  raises the flop's setup time to 0.53 ns. The kit has no larger o21ai,
+  so sizing can only swap pins.
+* The hold endpoint (``u_mrc.cmb_index[9]/SCD``) is driven straight from
+  ``u_symbuf.u_slot1.read_word[62]``. In round 2 the resizer reported it
+  mended (-0.021 to +0.025 ns) after inserting one cell elsewhere, so the
+  stage's own pass saw nothing left. The routed netlist has no cell on that
+  net, and the extraction after the round read -0.021 ns again. The
+  resizer times the nets it has touched by its wire estimate, which was
+  optimistic here.
+
+From the second round the stage (commit 2361d73) now starts on the fresh
+extraction, before the resizer touches anything. Each setup endpoint still
+failing gets a buffer beside the gate with the slowest output transition on
+its worst path (sg13g2_buf_2, _4 or _8, whichever times best), so the gate
+drives a short wire and the buffer drives the long one. Each hold endpoint
+still failing gets the smallest delay cell that clears the margin. The
+resizer then runs as before. The list of unreadable wires is taken afresh
+after each route, and the stage allows three rounds.
+
+On the routed database of 8e03c64 (a stand-alone run of the stage on 7
+threads, 42 minutes) the first round was the same as before, and the
+second round closed both endpoints:
+
+::
+
+  ECO: u_chest0.fresh_i[10]$_SDFF_PN1_/D: eco_setup_114476 after _111161_/Y (output transition 0.780 ns),
+       setup -0.0498 ns before, 0.3500 ns in the resizer's view
+  ECO: u_mrc.cmb_index[9]$_DFF_P_/SCD: eco_hold_114477 before sg13g2_dlygate4sd1_1, hold 0.1532 ns,
+       setup 6.9751 ns in the resizer's view
+  ECO: after diodes, func: slow setup WNS 0.0584 ns, TNS 0.0000 ns; hold WNS 0.0320 ns, TNS 0.0000 ns
+       at slow, 0.0251 ns, 0.0000 ns at fast; 0 and 0 endpoints fail hold
+  ECO: 104 cells inserted or resized in 2 routed rounds; 0 router markers at 41:44
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+     - endpoints failing
+   * - round 1 (as before)
+     - -0.050
+     - +0.032
+     - -0.021
+     - 1 setup, 1 hold
+   * - round 2 with the mends (1 buffer, 1 delay cell, 3 repair cells) and one round of diodes
+     - +0.058
+     - +0.032
+     - +0.025
+     - none
+
+The figures of the stage still come from its own extraction. The release
+run's sign-off figures are in the run table and in runs/signoff.csv.
