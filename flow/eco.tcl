@@ -656,26 +656,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
     report_figures "after round $round"
 }
 
-# Antennas: one round of diodes, as at detailed route, when the rerouted nets break the ratio
+# Antennas: diodes only, as at detailed route, at most two rounds. The ECO's routes break the ratio
+# on nets it did not touch too, since every route also routes the unreadable wires again: in one run
+# a tie net to eight BIST byte-mask pins of an estimate SRAM still read 236 against 200 on Metal3
+# after one diode at a ratio margin of 10.
 set markers [count_markers $reports/eco_drt_violations.rpt]
 set violations 0
 if {$routed} {
-    set violations [check_antennas -report_file $reports/eco_antenna.rpt]
-    puts "ECO: $violations nets over the antenna ratio"
-    if {$violations > 0} {
+    for {set round 1} {$round <= 2} {incr round} {
+        set violations [check_antennas -report_file $reports/eco_antenna.rpt]
+        puts "ECO: $violations nets over the antenna ratio before diode round $round"
+        if {$violations == 0} {
+            break
+        }
         remove_fillers
-        repair_antennas -iterations 5 -ratio_margin 10
+        repair_antennas -iterations 5 -ratio_margin 30 -diode_only
         filler_placement $kit(fill)
         check_placement -verbose
         global_connect
-        route_changes antenna
+        route_changes "antenna $round"
         set markers [count_markers $reports/eco_drt_violations.rpt]
-        set violations [check_antennas -report_file $reports/eco_antenna.rpt]
-        puts "ECO: $violations nets over the antenna ratio after one round of diodes"
         write_db $build/eco_routed.odb
         read_corner_spefs $build/eco_routed.odb $build/eco_after
-        report_figures "after diodes"
+        report_figures "after diode round $round"
     }
+    set violations [check_antennas -report_file $reports/eco_antenna.rpt]
+    puts "ECO: $violations nets over the antenna ratio"
     global_connect
 }
 puts "ECO: $changed cells inserted or resized in $routed routed rounds; $markers router markers at [elapsed]"

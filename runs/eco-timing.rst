@@ -143,5 +143,23 @@ second round closed both endpoints:
      - +0.025
      - none
 
+``signoff run --only timing`` on that database gave the same figures
+(setup +0.058444 ns, hold +0.025075 ns) and passed slack, but its
+electrical group failed one pin:
+
+::
+
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_symbuf.u_slot2.u_ram/A_WEN 0.5955 ns (at most 0.5952)
+
+The write enable of buffer slot 2 is driven by an sg13g2_or2_1 over 60 fF of
+wire, and it had passed on the database of 8e03c64. The routes of the
+second round moved it over the SRAM's limit by 0.3 ps. The stage (commit
+9cc4094) now sizes up the driver of every pin within 5% of its transition
+limit on the extracted parasitics in every round, or buffers it where it is
+already the largest of its kind, and runs another round while any pin is
+over its limit. On that database the pass took the or2 to sg13g2_or2_2 and
+put an sg13g2_buf_4 after the sg13g2_a21oi_2 that drives
+``u_chest0.u_ram.u_hi/A_ADDR[8]`` (0.020 ns to spare).
+
 The figures of the stage still come from its own extraction. The release
 run's sign-off figures are in the run table and in runs/signoff.csv.

@@ -274,6 +274,17 @@ parasitics.
      - 102 cells changed
      - 64.5%
      - Timing after routing and the ECO stage
+   * - eco stage with its mends, on the routed database of 8e03c64 (7 threads)
+     - 2361d73
+     - ECO, sign-off timing and electrical groups
+     - +0.058 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 router markers; one SRAM pin 0.3 ps over its transition limit
+     - 104 cells changed
+     - 
+     - The last two endpoints (Timing after routing and the ECO stage)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own. Sign-off figures of
