@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff own-checks
+.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff signoff-command own-checks
 
 # Reference model
 model-check:
@@ -51,11 +51,12 @@ ci-layout:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The command and the own checks share no output, so they run side by side.
 signoff: gds handoff
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	@$(MAKE) -k -j2 signoff-command own-checks
+
+signoff-command:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 own-checks:
 	@status=0; \
