@@ -60,7 +60,7 @@ Worked cases
        holds.
      - reset (data symbols first after reset), gate simulation from random
        and all-ones starts, four-state Icarus run
-     - passes: bench runs, make xcheck, and sign-off gatesim on both netlists (sign-off run of b26fbaf)
+     - passes: bench runs, make xcheck, and sign-off gatesim on both netlists (release 1.0)
    * - R4
      - A short core reset let an AHB write through after its ERROR response.
        The request comes at 20.2 ns and the core reset lasts from 25.0 to
@@ -80,7 +80,7 @@ Worked cases
      - ``scan_en`` is 0 by case analysis in func and a timed input in
        shift. ``test_mode`` is held in both.
      - sign-off timing in func and shift
-     - passes: sdc and constrained in both modes (sign-off run of b26fbaf); slack itself is pending
+     - passes: sdc, constrained and slack in both modes (release 1.0)
    * - R6
      - The macro rows (2,516 to 2,556 um) did not fit the outline for half of
        the estimated range of cell area. At 0.6 mm2 the core is 2,498 um
@@ -91,7 +91,7 @@ Worked cases
        fits above about 0.45 mm2 of cells. The floorplan script stops when
        it does not fit.
      - floorplan at the measured outline, floorplan check in CI
-     - passes: floorplan check on the placed database, and the fixed outline in the sign-off goals (b26fbaf)
+     - passes: floorplan check in CI, and the fixed outline in the sign-off goals (release 1.0)
    * - R7
      - The east strip (165 to 205 um) was over-full. It held the map table
        (about 1,000 flops), derotator, demapper, slot multiplexer and 88 port
@@ -101,7 +101,7 @@ Worked cases
        channel. The strip keeps the read multiplexer, derotator, active map,
        demapper and output registers.
      - density and congestion maps at global placement and global route
-     - density map at placement committed; global route of b26fbaf ends with no overflow and its layout routes with no marker
+     - density map at placement committed; global route of release 1.0 ends with no overflow and its layout routes with no marker
    * - R8
      - Short symbols and LLR_DELAY changes made bursts and slots collide. A
        start marker at cycle 1,000, in mid-symbol, put five start times into
@@ -156,7 +156,7 @@ Worked cases
        read, ``llr_data`` is zero while ``llr_valid`` is low, and overrun is
        checked on word pairs in common RTL.
      - comparison of the two builds at every cycle
-     - make result1: 29,642 cycles identical on every output pin (synthesized netlists of b26fbaf)
+     - make result1: 29,642 cycles identical on every output pin but scan_out, which only the IHP netlist drives from its chains (routed netlist of release 1.0)
    * - R14
      - The map swap stage, the map deadline at the pins and the throughput
        figure were loosely defined, and the figure could not fail.

@@ -10,13 +10,12 @@ edge. The function, ports and registers are given in the ofdmrx
 specification and the ofdmrx interface. These notes cover what the chip
 needs in order to place, power, time and set up the block.
 
-The block is not yet signed off (see the targets and results table of the
-README). The figures below are read from the final database of commit
-2e9c4f6 and from the runs on it that each table names (``make handoff``,
-``make model-check-views`` and the sign-off run of that commit). The pin
-map and the supply straps written by ``make handoff`` on the ECO database of
-commit 8e03c64 are identical to those of 2e9c4f6. The timing figures have
-not been brought to that database yet.
+The figures below are read from the database of release 1.0, which
+``make signoff`` built from a clean clone of commit caaf90f, and from the
+runs on it that each table names (``make handoff``, ``make clock-check``,
+``make model-check-views``, ``make scan-check`` and the sign-off run). The
+pin map and the supply straps are the same as in every earlier routed
+database of the frozen outline.
 
 
 Outline
@@ -41,7 +40,7 @@ register at its pin. The positions are the centres of the pins along their
 edge, read from the database by ``make handoff`` (the pin map in the
 hand-off folder).
 
-.. list-table:: Pin map (database of 2e9c4f6)
+.. list-table:: Pin map (release 1.0)
    :header-rows: 1
 
    * - interface
@@ -112,7 +111,7 @@ The block has one supply pair, VDD and VSS, which also feeds the SRAM
 arrays. Its pins are the TopMetal1 straps of its grid, which run north to
 south over the whole core.
 
-.. list-table:: Supply straps (database of 2e9c4f6)
+.. list-table:: Supply straps (release 1.0)
    :header-rows: 1
 
    * - net
@@ -136,7 +135,8 @@ south over the whole core.
 
 Each VSS strap lies 4.0 um west of its VDD strap. The block is routed up to
 TopMetal1 and has no shape on TopVia2 or TopMetal2 (checked in the abstract
-by ``make abstract-check`` and in the GDS of 2e9c4f6 with KLayout), so
+by ``make abstract-check``, in the routed database by sign-off's routing
+check, and in the GDS of 2e9c4f6 with KLayout), so
 TopMetal2 is free for the chip over the whole outline. The abstract blocks
 Metal1 to TopMetal1 over the whole outline. The chip must not route on those
 layers over the block, and must not drop a via onto anything but a supply
@@ -147,8 +147,8 @@ to drop TopVia2 at every crossing with a strap of the same net. Sign-off
 judged the static IR drop with the supply fed exactly there, assuming chip
 straps every 100 um for each net: VDD at y = 50, 150, ..., 1,550 um and VSS
 at y = 100, 200, ..., 1,600 um, that is 16 feed points on every strap and
-624 for each net. The drop passed the limit of 3% per rail in the sign-off
-run of 2e9c4f6 at the workload's 118.3 mW. With wider chip straps, or
+624 for each net. The drop was 0.16% (1.96 mV) against the limit of 3% per rail in the
+sign-off run of release 1.0, at the workload's 119.8 mW. With wider chip straps, or
 straps that miss these rows, the drop inside the block grows. The chip's
 own drop down to the crossings adds to the block's, so the chip's budget
 must leave room for it.
@@ -181,11 +181,11 @@ to one core period with no hold check.
 Each clock drives a tree inside the block. Its insertion delay, from the
 models' clock-tree arcs, is given below as earliest and latest sink (the
 SRAM clocks are the earliest, by design). The mean arrival at the core
-registers was 3.51 ns at the slow corner and 1.59 ns at the fast corner
-(``make clock-check`` on the database of 2e9c4f6, with estimated
-parasitics).
+registers is 4.24 ns at the slow corner and 1.87 ns at the fast corner, and
+at the fabric registers 0.61 and 0.26 ns (``make clock-check`` on the
+database of release 1.0, with the hand-off's extracted parasitics).
 
-.. list-table:: Insertion delay, rising edge (models of 2e9c4f6, ns)
+.. list-table:: Insertion delay, rising edge (models of release 1.0, ns)
    :header-rows: 1
 
    * - clock
@@ -193,13 +193,13 @@ parasitics).
      - typical
      - fast
    * - ``core_clk``
-     - 2.78 to 4.38
-     - 1.79 to 2.83
-     - 1.26 to 1.97
+     - 3.21 to 4.87
+     - 2.05 to 3.12
+     - 1.43 to 2.17
    * - ``fab_clk``
-     - 0.47 to 0.51
-     - 0.30 to 0.33
-     - 0.21 to 0.24
+     - 0.46 to 0.49
+     - 0.30 to 0.32
+     - 0.21 to 0.22
 
 ``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously
 and independently, and each is released inside the block through a
@@ -220,7 +220,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's pin registers,
 not from the clock pin. The chip must therefore clock the registers that
-talk to the block near that arrival (about 3.5 ns after ``core_clk`` at the
+talk to the block near that arrival (about 4.2 ns after ``core_clk`` at the
 slow corner, see above), or count the difference against the budget. An
 input delay is the latest time after that edge at which the chip's data
 reaches the pin, and a minimum of 0 means it must not change before the
@@ -278,13 +278,10 @@ In func the resets are asynchronous and only bounded inside the block, and
 
 When the chip is timed with the Liberty models instead, note that they
 leave out the block's 5% derate and its clock uncertainty. Against the
-block's own timing they are optimistic by up to 0.55 ns on input setup and
-0.27 ns on input hold at the slow corner (0.39 and 0.15 ns at the fast
-corner), and by 5% on a clock to output. They have a single clock-to-output
-table, the longest path, which the timer also takes for the shortest: at the
-fast corner the shortest ``llr_*`` path is 47 ps shorter than the model, so
-hold at the chip's registers behind ``llr_*`` needs that much margin. The
-models are right only with propagated clocks, since OpenSTA takes the
+block's own timing they are optimistic by up to 0.56 ns on input setup and
+0.29 ns on input hold at the slow corner (0.39 and 0.16 ns at the fast
+corner), and by 5% on a clock to output (``make model-check-views`` on the
+database of release 1.0). The models are right only with propagated clocks, since OpenSTA takes the
 block's insertion delay out of every arc of a model on an ideal clock. The
 comparison is in the run record Timing model check. The budgets above stay
 the binding requirement.
@@ -297,7 +294,7 @@ Every flop is a scan flop on one of nine chains, stitched after placement.
 Each chain stays on one clock, so no chain crosses between the clocks and no
 lockup latch is needed.
 
-.. list-table:: Scan chains (``make scan-check`` on the netlist of 2e9c4f6)
+.. list-table:: Scan chains (``make scan-check`` on the netlist of release 1.0)
    :header-rows: 1
 
    * - chains
@@ -335,7 +332,9 @@ have their BIST ports tied off inside the block. Every ``A_BIST_*`` and
 and so are the unused port-A read enable and the port-B write enable and
 write data of the two-port macros. ``A_DLY``, ``B_DLY`` and the functional byte masks are tied
 high. The ties are sg13g2_tielo and sg13g2_tiehi cells, each shared by at
-most eight pins within 40 um. No macro pin reaches a block port, so the chip
+most eight pins. The placement script groups the pins by the centre of
+their instance, so a tie that holds macro pins serves up to eight pins
+anywhere along the macro's edge (up to 768 um of net, half perimeter). No macro pin reaches a block port, so the chip
 has no access to the macros' BIST, and scan does not cover the arrays.
 
 
@@ -406,8 +405,8 @@ just built.
      - 1.32 V, -55 C
      - nominal - 12%
 
-The SDC files refer their budgets to ``u_chest1.u_ram.low_read[15]`` on the
-core clock and ``u_irq_sync.q`` on the fabric clock (database of 2e9c4f6).
+The SDC files refer their budgets to ``u_delay.g_row[24].row[30]`` on the
+core clock and ``u_ahb.ahb_hrdata[21]`` on the fabric clock (release 1.0).
 A chip-level timer that does not read the block's insides should take the
 budgets from the Port budgets table instead.
 
@@ -456,16 +455,11 @@ What rests on estimates
 * The slow and fast parasitics are the nominal extraction with the
   capacitance scaled by 12%, as sign-off does for IHP. The wire resistance
   is not scaled.
-* The power of 118.3 mW comes from a simulation without cell delays, which
+* The power of 119.8 mW comes from a simulation without cell delays, which
   leaves out glitch power.
-* The insertion delays and the port-register offsets of ``make clock-check``
-  used estimated parasitics.
-* On 2e9c4f6 the flow's cell libraries were the PDK's revision 0.1.4 while
-  sign-off reads revision 0.1.3 of the OpenROAD flow's platform. Their
-  delays are the same but their pin capacitance ranges differ, and the slow
-  model's arcs moved by up to 104 ps between them (the run record Timing
-  model check). From commit bdab3c0 the flow, and so the models in views/,
-  use the platform's revision.
-* The timing figures here are from the database of 2e9c4f6, which had
-  router markers, hold misses and antenna nets. The ECO database of
-  8e03c64 routes clean and has its own timing (README).
+* The SRAM views are the kit's. The macros are black boxes to DRC and LVS.
+* The flow and the models in views/ use the standard-cell Liberty of the
+  OpenROAD flow's platform (revision 0.1.3), which sign-off reads. The
+  PDK's revision 0.1.4 has the same delays but other pin capacitance
+  ranges, and moved the slow model's arcs by up to 104 ps on an earlier
+  database (the run record Timing model check).

@@ -717,6 +717,19 @@ the changed nets again and extracts once more. Every decision after routing
 is taken on those parasitics, since the placement estimate differed from the
 extraction by several hundred picoseconds on this block.
 
+From its second round the stage first mends what the fresh extraction still
+shows failing, before the resizer touches anything. A setup path ending in
+a weak gate on a long wire gets a buffer beside that gate, a hold endpoint
+gets a delay cell, and the driver of a pin within 5% of its transition
+limit is sized up. The resizer times the nets it has just changed by its
+own wire estimate, which was optimistic by up to 0.1 ns here, so it is
+never trusted for the last few picoseconds.
+
+On the database of release 1.0 (``make signoff`` from a clean clone of
+commit caaf90f) the stage took setup from -0.219 to +0.058 ns and hold at
+the fast corner from -0.060 to +0.025 ns, with 105 cells inserted or resized
+in two rounds.
+
 
 Timing budget
 =============

@@ -161,5 +161,56 @@ over its limit. On that database the pass took the or2 to sg13g2_or2_2 and
 put an sg13g2_buf_4 after the sg13g2_a21oi_2 that drives
 ``u_chest0.u_ram.u_hi/A_ADDR[8]`` (0.020 ns to spare).
 
+The clean build
+---------------
+
+The release database was built by make from a clean clone, on 8 threads.
+Synthesis, placement, the tree and routing repeated the earlier run exactly
+(the routed database is byte for byte that of 8e03c64), so only the eco
+stage differs.
+
+The stage of 9cc4094 closed timing in two rounds, with the slew pass taking
+the or2 of the slot 2 write enable to sg13g2_or2_2 (its transition was
+0.121 ns over the limit on the extraction after round 1). It then stopped at
+its gate:
+
+::
+
+  ECO: after round 2, func: slow setup WNS 0.0584 ns, TNS 0.0000 ns; hold WNS 0.0332 ns, TNS 0.0000 ns
+       at slow, 0.0251 ns, 0.0000 ns at fast; 0 and 0 endpoints fail hold
+  ECO: 1 nets over the antenna ratio after one round of diodes
+  Error: eco.tcl, 701 ECO: 0 router markers and 1 antenna nets are left
+
+The net is ``tie_sg13g2_tielo_70_net``, a tie cell holding eight BIST
+byte-mask pins of ``u_chest1.u_ram.u_hi`` low, and the pin over the ratio
+is ``A_BIST_BM[23]`` (cumulative area ratio 236.31 against 200). The net was
+not touched by the repair, but every route of the stage routes the
+unreadable wires again and this net is among them. The stage's single
+round of ``repair_antennas`` (margin 10, jumpers allowed) put in one diode
+and left the ratio as it was. The stage of d580369 repairs as the detailed
+route stage does, with diodes only at a margin of 30 and at most two
+rounds. The second round cleared the net:
+
+::
+
+  ECO: 1 nets over the antenna ratio before diode round 2
+  ECO: round antenna 2: detailed route done; 840 of its wires cannot be read back at 45:25
+  ECO: after diode round 2, func: slow setup WNS 0.0584 ns, TNS 0.0000 ns; hold WNS 0.0332 ns, TNS 0.0000 ns
+       at slow, 0.0251 ns, 0.0000 ns at fast; 0 and 0 endpoints fail hold
+  ECO: 0 nets over the antenna ratio
+  ECO: 105 cells inserted or resized in 2 routed rounds; 0 router markers at 46:51
+
+Reading that net showed a weakness of the placement script. It spans
+600 um of the macro's edge, because flow/place.tcl bins each load of a
+shared tie by the centre of its instance, and for a macro that is the
+macro's centre. Of the 240 tie nets that reach macro pins, 232 span more
+than 80 um (half perimeter, median 439 um, largest 768 um). Of the 2,242
+tie nets to standard cells, 113 span more than 80 um (median 46 um,
+largest 1,083 um), since cells move after the ties are shared. Binning by
+the pin's own position would keep these nets short. It changes the
+placement, so it was left for a later build of the layout, and the long
+tie nets stay in this database (they are constant nets and carry no
+timing).
+
 The figures of the stage still come from its own extraction. The release
 run's sign-off figures are in the run table and in runs/signoff.csv.

@@ -285,9 +285,31 @@ parasitics.
      - 104 cells changed
      - 
      - The last two endpoints (Timing after routing and the ECO stage)
+   * - clean build, eco stage with the transition pass
+     - 9cc4094
+     - ECO, failed gate
+     - +0.058 (stage)
+     - 0
+     - +0.025 (stage)
+     - 0
+     - 0 router markers, 1 antenna net (a tie net to SRAM BIST pins)
+     - 105 cells changed
+     - 
+     - The clean build (Timing after routing and the ECO stage)
+   * - clean build, two diode rounds in the eco stage, release run
+     - caaf90f (flow of d580369)
+     - GDS, hand-off and sign-off
+     - +0.058 (sign-off)
+     - 0 (sign-off)
+     - +0.025 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 93,347 placed
+     - 64.5%
+     - Release 1.0 run; The clean build (Timing after routing and the ECO stage)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
-comparison are in records of their own. Sign-off figures of
-the routed run are in runs/signoff.csv and signoff/pending. Excerpts of the
-reports of the last placement are in place_paths_11787e5.txt, with its
-layout and density pictures in img/.
+comparison are in records of their own. Sign-off figures of release 1.0 are
+in runs/signoff.csv, and its worst paths in paths_release_1.0.txt. Excerpts
+of the reports of the last placement are in place_paths_11787e5.txt, with
+its layout and density pictures in img/.

@@ -3,10 +3,11 @@ Timing model check
 
 We compared the Liberty models of ``make handoff`` with the block's own
 timing on the same routed database and the same extracted parasitics. The
-database is the final one of commit 2e9c4f6, copied into a build folder of
-its own, and the runs were ``make handoff`` and ``make model-check-views``
-on 4 threads (about five and four minutes). The closing database has not
-been checked yet.
+first database was the final one of commit 2e9c4f6, copied into a build
+folder of its own, and the runs were ``make handoff`` and ``make
+model-check-views`` on 4 threads (about five and four minutes). The
+database of release 1.0 was checked by the same target, which ``make
+own-checks`` now runs, in the release run (section Release 1.0 below).
 
 For each corner, flow/model_check.tcl reads the final database, that
 corner's libraries, the model's SDC without its port budgets and the
@@ -63,6 +64,41 @@ as a cell, a propagated clock and 10 fF on ``llr_data[30]`` timed
 4.2807 ns at a load of 34.2 fF, exactly the plain figure, so the table is
 right and the first reading was not.
 
+Release 1.0
+-----------
+
+``make signoff`` from a clean clone of caaf90f ran ``make
+model-check-views`` on the release database, with the models written by
+the flow's own libraries, which are now sign-off's:
+
+::
+
+  corner  ports        arc            model   STA plain  STA full  full - model  bit diff ps  worst bit (full)     arcs
+  slow    sc_*         setup          -2.564  -2.564     -2.005    +0.560        0.0          sc_ant1_q[5] fall    102
+  slow    sc_*         hold           3.159   3.159      3.439     +0.280        0.0          sc_sos fall          102
+  slow    map_*        setup          -2.765  -2.765     -2.274    +0.491        0.0          map_data[13] fall    70
+  slow    map_*        hold           3.023   3.023      3.309     +0.286        0.0          map_data[22] fall    70
+  slow    llr_*        clock_out_max  4.779   4.780      5.019     +0.240        1.0          llr_data[28] rise    108
+  slow    llr_*        clock_out_min  4.394   4.394      4.174     -0.219        1.0          llr_data[24] fall    108
+  slow    ahb_hrdata*  clock_out_max  1.228   1.228      1.290     +0.062        0.8          ahb_hrdata[21] rise  64
+  slow    ahb_hrdata*  clock_out_min  0.987   0.987      0.937     -0.049        0.8          ahb_hrdata[0] fall   64
+  fast    sc_*         setup          -1.250  -1.250     -0.859    +0.391        0.0          sc_ant1_q[5] fall    102
+  fast    sc_*         hold           1.450   1.450      1.603     +0.153        0.0          sc_sos fall          102
+  fast    map_*        setup          -1.285  -1.285     -0.922    +0.362        0.0          map_data[13] rise    70
+  fast    map_*        hold           1.388   1.388      1.543     +0.155        0.0          map_valid fall       70
+  fast    llr_*        clock_out_max  2.068   2.068      2.172     +0.104        1.1          llr_data[28] rise    108
+  fast    llr_*        clock_out_min  1.950   1.950      1.853     -0.097        1.0          llr_data[12] fall    108
+  fast    ahb_hrdata*  clock_out_max  0.509   0.510      0.535     +0.026        0.8          ahb_hrdata[8] rise   64
+  fast    ahb_hrdata*  clock_out_min  0.429   0.429      0.408     -0.021        0.8          ahb_hrdata[0] fall   64
+  Model check: PASS, 24 rows, tolerance 5 ps against the block's timing without derates and uncertainty
+
+(The rows of the typical corner are left out here.) On this database the
+shortest clock to output of each bit also matches its model within 1.1 ps,
+where the models of 2e9c4f6 were up to 70.7 ps long on ``llr_*``. The
+models' optimism against the block's own sign-off ("full - model") is as
+before: up to 0.56 ns on an input setup and 0.29 ns on an input hold at
+the slow corner.
+
 Differences and their cause
 ---------------------------
 
@@ -75,11 +111,11 @@ output loses the 5% late derate. The chip's own uncertainty and derates give
 part of this back, but not the block's derate inside a setup or hold arc,
 which a derate on cell and net delays does not reach.
 
-A model also has one clock-to-output table, the longest path, and the chip's
-timer uses it for the shortest as well. At the fast corner the shortest
-``llr_*`` path is 47 ps shorter than the model says (136 ps with the
-derates), so hold at the chip's registers that take ``llr_*`` and
-``ahb_hrdata`` is judged optimistically by that much.
+On the database of 2e9c4f6 a model's clock to output read the longest path
+for the shortest as well. At the fast corner the shortest ``llr_*`` path
+was 47 ps shorter than the model said (136 ps with the derates). On the
+release database the two agree within 1.1 ps, and the cause of the earlier
+difference was not looked into.
 
 With an ideal clock in the design above, OpenSTA takes the model's clock
 tree delay (4.38 ns at slow) out of every clock-to-output arc, and the
@@ -133,6 +169,5 @@ to output (``scan_out[1]``). The models follow the flow's libraries.
 
 Not compared: the AHB inputs, ``irq``, the scan and reset ports, the
 clock-tree arcs of the models, and the shift mode, which has no model. The
-models were not used in a chip-level run, and no comparison has been made
-on the closing database. A damaged model (the ``sc_valid`` setup moved by
+models were not used in a chip-level run. A damaged model (the ``sc_valid`` setup moved by
 20 ps) made the script fail, as it must.

@@ -10,69 +10,94 @@ register-set delay after each symbol's start marker. The same RTL is
 synthesized for sky130 as the reference. The design is one flat level with
 eight SRAM macros.
 
-![routed layout of commit b26fbaf, the eight SRAM macros at the edges and in the middle](runs/img/routed_b26fbaf.png)
+![routed layout of release 1.0, the eight SRAM macros at the edges and in the middle](runs/img/routed_caaf90f.png)
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit b90df52 (NUM_TAPS
-2, all eight macros) and passes all twelve bench runs, mutants and coverage
-in CI. The outline is fixed at the frozen synthesis (doc/plan.rst,
-Floorplan). The layout of commit b26fbaf was routed with no router marker
-and no antenna net, the ECO stage (commit 8e03c64) repaired its timing on
-extracted parasitics, and one complete `signoff run signoff/ofdmrx.toml
---record` on that database passed every check except `slack`, which is in
-signoff/pending: setup misses by 0.031 ns on 1 of 27,181 endpoints at the
-slow corner and hold by 0.021 ns on 1 endpoint at the fast corner. DRC, LVS,
-antennas, routing, clock slew, electrical limits, the RTL comparison,
-equivalence, gate-level simulation, crossings, IR drop and power all pass.
-The runs and their records are in runs/ (start with runs/runs.rst).
+The block is **signed off**. `make signoff` in a clean clone, at commit
+caaf90f, gave SIGNOFF PASS at `ofdmrx` with no open item (there is no
+signoff/pending), and every own check passed: scan shift through all nine
+chains, four-state, Result 1, port table, latency, clock and utilization,
+and the timing models. `signoff run --release` on the same build also gave
+SIGNOFF PASS. The clone's stages up to routing were built at a4a5015 and
+kept by make at caaf90f, since their inputs had not changed
+(runs/release-1.0.rst). The RTL is frozen at commit b90df52 (NUM_TAPS 2, all
+eight macros), and the outline is fixed at the frozen synthesis
+(doc/plan.rst, Floorplan). The runs and their records are in runs/ (start
+with runs/runs.rst).
 
 ## Targets and results
 
-Sign-off figures are from the `signoff run` of the ECO database of commit
-8e03c64 (runs/signoff.csv), unless a row names another run.
+Sign-off figures are from the `signoff run --record` of release 1.0
+(runs/signoff.csv), made by `make signoff` from a clean clone of commit
+caaf90f, and the own checks from the same run, unless a row names another
+run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at the slow corner | 8.70 ns, setup slack >= 0 | -0.031 ns on 1 endpoint (-0.219 ns on 11 before the ECO stage) | `signoff run`, 8e03c64 (b26fbaf) |
-| hold | >= 0 with 50 ps uncertainty, every corner | -0.021 ns at the fast corner on 1 endpoint (-0.060 ns on 41 before the ECO stage) | `signoff run`, 8e03c64 (b26fbaf) |
-| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | bench workload run, b26fbaf |
-| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst of every run | bench, b26fbaf |
-| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | `make latency-check`, b26fbaf |
-| phase loop update | within one symbol | 114 to 137 cycles after the symbol's last subcarrier | `make latency-check`, b90df52 |
-| instances | about 32,000 | 74,170 synthesized, 93,249 placed without fill | `signoff run`, b26fbaf |
-| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | floorplan and `signoff run`, b26fbaf |
-| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | `signoff run`, b26fbaf |
-| global routing | no overflow | 0 | global route, b26fbaf |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run`, b26fbaf |
-| power | from the sustained workload | 119.7 mW | `signoff run`, b26fbaf |
-| antennas | clean | 0 nets over the ratio | `signoff run`, b26fbaf |
-| static IR drop | 3% per rail | 0.16% (1.96 mV), fed at 624 points per net (signoff/power_sources.toml) | `signoff run`, b26fbaf |
-| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | `signoff run`, b26fbaf |
-| port registers | within 500 ps of the mean clock arrival | passes (`clocks`) | `signoff run` and `make clock-check`, b26fbaf |
-| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | `make scan-check` on final.v, b26fbaf |
-| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin of the workload | `make result1` on synth.v, b26fbaf |
-| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each, in doc/port_table.rst | `make port-table`, b26fbaf |
+| core clock at the slow corner | 8.70 ns, setup slack >= 0 | +0.058 ns (-0.219 ns on 11 endpoints before the ECO stage) | `signoff run`, release 1.0 |
+| hold | >= 0 with 50 ps uncertainty, every corner | +0.025 ns at the fast corner, +0.033 ns slow, +0.040 ns typical (-0.060 ns on 41 endpoints before the ECO stage) | `signoff run`, release 1.0 |
+| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | bench workload run, release 1.0 |
+| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst of every run | bench, release 1.0 |
+| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | `make latency-check`, release 1.0 |
+| phase loop update | within one symbol | 114 to 137 cycles after the symbol's last subcarrier | `make latency-check`, release 1.0 |
+| instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | `signoff run`, release 1.0 |
+| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | floorplan and `make clock-check`, release 1.0 |
+| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | `signoff run`, release 1.0 |
+| global routing | no overflow | 0 | global route, release 1.0 |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run`, release 1.0 |
+| power | from the sustained workload | 119.8 mW | `signoff run`, release 1.0 |
+| antennas | clean | 0 nets over the ratio | `signoff run`, release 1.0 |
+| static IR drop | 3% per rail | 0.16% (1.96 mV), fed at 624 points per net (signoff/power_sources.toml) | `signoff run`, release 1.0 |
+| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | `signoff run`, release 1.0 |
+| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps (`clocks` passes) | `signoff run` and `make clock-check`, release 1.0 |
+| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | `make scan-check` on final.v, release 1.0 |
+| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out, which only the IHP netlist drives from its chains | `make result1` on final.v, release 1.0 |
+| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each, in doc/port_table.rst | `make port-table` on final.v, release 1.0 |
 
 NUM_TAPS is 2. Every value from 2 to 5 gives about twice the planned
 instance count (the NUM_TAPS trial in runs/), so the instance figure
 stays above the plan with NUM_TAPS set.
 
+## Release 1.0
+
+Release 1.0 is the database that `make signoff` builds from commit
+caaf90f. The commits after it change only documents and records (this
+README, doc/, runs/ and the regenerated doc/port_table.rst), so a clean
+checkout of any of them builds the same database. `make signoff` rebuilds
+every result from a clean checkout in about three and a half hours on 8
+threads, and puts the hand-off views in build/ofdmrx/handoff/:
+
+| view | file |
+|---|---|
+| routed database and GDS | ofdmrx.gds (the database is build/ofdmrx/final.odb) |
+| abstract | ofdmrx.lef, also committed in views/ |
+| timing models, one per corner | ofdmrx_slow.lib, ofdmrx_typ.lib, ofdmrx_fast.lib, also committed in views/ |
+| parasitics per corner | ofdmrx_slow.spef, ofdmrx_typ.spef, ofdmrx_fast.spef |
+| netlists | ofdmrx.v, and ofdmrx_pwr.v with supplies |
+| constraints per mode | ofdmrx_func.sdc, ofdmrx_shift.sdc |
+| pin map | ofdmrx_pins.txt |
+
+The port table is doc/port_table.rst, and doc/integration.rst gives what
+the chip needs to place, power, time and test the block. The release does
+not contain the routed database, the GDS, the SPEF or the netlists, which
+make builds. Its figures rest on the kit's SRAM views and on a power
+simulation without cell delays (doc/integration.rst, What rests on
+estimates).
+
 ## Open items
 
-Every miss of the sign-off run stands in signoff/pending with its figure.
-In short:
+Nothing is open for sign-off. Weaknesses that stand in the released
+database:
 
-- Timing. One setup endpoint (-0.031 ns, the first estimator's smoothing
-  adder) and one hold endpoint (-0.021 ns at the fast corner, a scan
-  connection captured behind the combiner's output clock gate) are left
-  after the ECO stage's two rounds.
-- The flow reads the OpenROAD platform's standard-cell Liberty, the
-  revision sign-off times with. The PDK's newer revision had made the
-  flow read setup 0.33 ns worse than sign-off on the same layout.
-- Detailed routing still needs one round of antenna diodes after the first
-  route: global route's own antenna check does not see the routes taken
-  round the macro column (runs/antennas.rst).
+- Shared tie cells are grouped by the centre of their loads' instances, so
+  a tie that holds SRAM test pins serves pins up to 768 um apart along the
+  macro's edge (232 of the 240 such nets span more than 80 um). They are
+  constant nets without timing, but they carry antenna diodes, and one of
+  them needed the eco stage's second diode round (runs/eco-timing.rst).
+- Every route of the eco stage also routes again about 850 nets whose
+  wires the router cannot read back (DRT-1010), so a round takes about ten
+  minutes however small the change.
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
@@ -89,6 +114,7 @@ In short:
 | constraints/ | SDC for the modes func and shift, by clock and interface |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
 | signoff/ | sign-off configuration and the locked limits |
+| views/ | the abstract and the three timing models of the released database, generated by make handoff and copied by make views |
 | doc/ | specification (plan.rst), interface, design review, integration notes, port table |
 | runs/ | run table and records of the runs that decided something |
 
@@ -106,7 +132,7 @@ checks, `signoff run signoff/ofdmrx.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its gate (`make ci-place`), and `signoff run --early` and the floorplan
 check on the legalized global placement. The source checks and the flow run
-side by side; from a clean clone of commit 1170e18 CI took 382 s.
+side by side; from a clean clone of commit a4a5015 CI took 347 s.
 
 | target | what it does |
 |---|---|
@@ -115,8 +141,13 @@ side by side; from a clean clone of commit 1170e18 CI took 382 s.
 | `make synth-sky130` | the sky130 reference synthesis |
 | `make cases` | regenerates tests/cases from the model |
 | `make ci` | the checks of every landing |
-| `make eco` | setup and hold repair on the routed database, on extracted parasitics |
-| `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode |
+| `make eco` | setup, hold and transition repair on the routed database, on extracted parasitics |
+| `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin map |
 | `make views` | checks the abstract and copies it and the Liberty models into views/ |
-| `make signoff` | layout to GDS and the hand-off views, `signoff run`, then the own checks |
-| `make own-checks` | scan shift, four-state, Result 1, port table, latency and clock checks |
+| `make signoff` | layout to GDS and the hand-off views, then `signoff run` and the own checks side by side |
+| `make own-checks` | scan shift, four-state, Result 1, port table, latency, clock and timing-model checks |
+
+A full `make signoff` from a clean clone takes about three and a half hours
+on 8 threads (runs/release-1.0.rst).
+The build folder is `build/`, and every stage starts again only when the
+content of its inputs changes.
