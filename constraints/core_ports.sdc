@@ -10,8 +10,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports llr_*]
 set_input_delay {*}$core_outside -max 4.3 [get_ports map_*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports map_*]
 
-# Reset
-# core_rst_n asserts asynchronously and is released through u_core_rst (bypassed in test mode): bound it to one core period
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# An asynchronous input has no hold requirement; the bound above stays
-set_false_path -hold -from [get_ports core_rst_n]
+# Reset, func only: shift holds core_rst_n high by case analysis
+if {$sdc_mode eq "func"} {
+    # core_rst_n asserts asynchronously and is released through u_core_rst: bound it to one core period
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    # An asynchronous input has no hold requirement; the bound above stays
+    set_false_path -hold -from [get_ports core_rst_n]
+}

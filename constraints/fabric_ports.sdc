@@ -5,8 +5,10 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports -filter "direction == inp
 set_output_delay {*}$fabric_outside -max 11.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
 
-# Reset
-# fab_rst_n asserts asynchronously and is released through u_fab_rst (bypassed in test mode): bound it to one fabric period
-set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fab_rst_n]
-# An asynchronous input has no hold requirement; the bound above stays
-set_false_path -hold -from [get_ports fab_rst_n]
+# Reset, func only: shift holds fab_rst_n high by case analysis
+if {$sdc_mode eq "func"} {
+    # fab_rst_n asserts asynchronously and is released through u_fab_rst: bound it to one fabric period
+    set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fab_rst_n]
+    # An asynchronous input has no hold requirement; the bound above stays
+    set_false_path -hold -from [get_ports fab_rst_n]
+}

@@ -1,4 +1,5 @@
 # Mode func: core clock at 115 MHz, fabric clock at 50 MHz
+set sdc_mode func
 set core_period 8.70
 set fabric_period 20.0
 set here [file dirname [info script]]

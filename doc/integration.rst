@@ -211,8 +211,8 @@ reset the core needs up to three core edges (26 ns) to drop its acknowledge
 reset, every AHB access to the block ends with an ERROR response. A fabric
 reset alone leaves the core running with its registers unchanged, and
 ``ahb_hreadyout`` stays low until the first fabric cycle after its release.
-In test mode the synchronizers are bypassed and the pins drive the resets
-directly.
+In test mode the synchronizers are bypassed, and both resets must stay
+high through scan shift and capture (see Scan).
 
 
 Port budgets
@@ -268,12 +268,12 @@ timing run.
      - core and fabric
      - held at 0
      - input 0 / 8.0 ns
-   * - ``core_rst_n``
-     - core
+   * - ``core_rst_n``, ``fab_rst_n``
+     - core, fabric
      - asynchronous
-     - input 0 / 8.0 ns
+     - held at 1
 
-In func the resets are asynchronous and only bounded inside the block, and
+In func the resets are asynchronous and only bounded inside the block.
 ``test_mode`` is held at 0 in func and at 1 in shift.
 
 When the chip is timed with the Liberty models instead, note that they
@@ -317,9 +317,16 @@ lockup latch is needed.
 For shift, the tester sets ``test_mode`` to 1 and runs both clocks at
 25 MHz (40 ns), and ``scan_en`` selects shift (1) or capture (0). The
 tester drives the inputs and strobes the outputs 8 ns (20% of the period)
-after the clock edge. A full load takes 1,641 shift cycles. In shift,
-``core_rst_n`` goes straight to the core registers and is driven like
-``scan_en``. In operation ``test_mode`` and ``scan_en`` must be tied to 0.
+after the clock edge. A full load takes 1,641 shift cycles. In operation
+``test_mode`` and ``scan_en`` must be tied to 0.
+
+The tester must release ``core_rst_n`` and ``fab_rst_n`` before the first
+shift cycle and keep both high until after the last capture. With
+``test_mode`` at 1 the reset pins reach about 2,500 register resets
+directly, and the shift mode is timed with both held at 1, so no reset
+edge is checked against a test clock edge. Stuck-at faults on the
+registers' reset pins are therefore not covered by scan capture.
+``make scan-check`` fails if either reset is low during its shift.
 
 
 SRAM test pins

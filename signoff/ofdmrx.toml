@@ -52,12 +52,6 @@ name = ["scan_en"]
 modes = ["shift"]
 input_pct = [0, 20]
 
-# With the reset synchronizers bypassed, the tester drives the core reset like scan_en
-[[timing.port]]
-name = ["core_rst_n"]
-modes = ["shift"]
-input_pct = [0, 20]
-
 # Functional ports keep their board budgets at the shift clock
 [[timing.port]]
 name = ["sc_*"]
@@ -107,12 +101,6 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through u_core_rst and u_fab_rst"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses u_core_rst and u_fab_rst so that the tester drives the resets; core_rst_n then reaches u_core_state_sync directly"
 
 # AHB inputs the slave does not use: word accesses are decoded on ahb_haddr[11:2], SEQ is taken
 # like NONSEQ, every beat of a burst is a single transfer, and ahb_hprot is not checked
