@@ -24,6 +24,7 @@ BENCH_TOP = "scan_shift_tb"
 # Cycles beyond twice the longest chain, and the fewest compared bits that count as a match
 MARGIN = 128
 DONE_LINE = re.compile(r"SCAN_SHIFT DONE (\d+)$")
+RESET_LINE = re.compile(r"SCAN_SHIFT RESET core_rst_n (\S) fab_rst_n (\S) at (\d+) ns$")
 TRACE_END = re.compile(r"# end (\d+)$")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -354,9 +355,14 @@ def simulate(binary, stimulus, cycles, width, out, timeout):
     run([str(binary), f"+stimulus={stimulus}", f"+trace={trace}", f"+cycles={cycles}"], log, timeout)
 
     done = None
+    resets = []
     for line in log.read_text().splitlines()[1:]:
         line = line.strip()
         if not line or line.startswith("- "):
+            continue
+        match = RESET_LINE.match(line)
+        if match:
+            resets.append(match.groups())
             continue
         match = DONE_LINE.match(line)
         if not match:
@@ -378,7 +384,7 @@ def simulate(binary, stimulus, cycles, width, out, timeout):
             raise CheckError(f"{trace}:{number}: unparsed trace line '{line}'")
     if ended != cycles or len(rows) != cycles:
         raise CheckError(f"{trace} is incomplete ({len(rows)} cycles, end mark {ended})")
-    return rows
+    return rows, resets
 
 
 def main():
@@ -435,8 +441,18 @@ def main():
         sources, _ = result1.prepare("ihp", copy, design, out)
         binary = build(sources, len(chains), out, args.jobs, args.build_timeout)
         built = time.time()
-        rows = simulate(binary, stimulus, cycles, len(chains), out, args.run_timeout)
+        rows, resets = simulate(binary, stimulus, cycles, len(chains), out, args.run_timeout)
         print(f"scan_shift: built in {built - started:.0f} s, shifted {cycles} cycles at 40 ns")
+
+        # Resets must stay high through the shift, as shift.sdc assumes
+        if resets:
+            core, fabric, when = resets[0]
+            text = (f"a reset is low during the shift, first at {when} ns (core_rst_n {core}, "
+                    f"fab_rst_n {fabric}), {len(resets)} reports")
+            print(f"  resets: FAIL, {text}")
+            problems.append(text)
+        else:
+            print("  resets: PASS, core_rst_n and fab_rst_n high from the first shift to the end")
 
         for index, chain in enumerate(chains):
             length = len(chain["flops"]) if chain else None

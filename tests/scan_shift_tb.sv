@@ -68,6 +68,16 @@ module scan_shift_tb #(
     .scan_out(scan_out)
   );
 
+  // Resets held
+
+  // Both resets must be released before the first shift and stay high to the end of the run, because
+  // shift.sdc holds them at 1 by case analysis and never times a reset edge against a test clock edge.
+  logic shifting = 0;
+
+  always @(core_rst_n, fab_rst_n, shifting)
+    if (shifting && (core_rst_n !== 1'b1 || fab_rst_n !== 1'b1))
+      $display("SCAN_SHIFT RESET core_rst_n %b fab_rst_n %b at %0d ns", core_rst_n, fab_rst_n, $time);
+
   // Stimulus and trace
 
   logic [CHAINS-1:0] stimulus [MAX_CYCLES];
@@ -98,6 +108,7 @@ module scan_shift_tb #(
     core_rst_n = 1;
     fab_rst_n = 1;
     repeat (SETTLE_CYCLES) @(negedge core_clk);
+    shifting = 1;
 
     // Shift: scan_out is read away from the rising edges, before the next bit goes in
     for (int cycle = 0; cycle < cycles; cycle++) begin
