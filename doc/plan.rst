@@ -518,14 +518,17 @@ RTL freeze
   bottom, 2,946.2 x 1,648.1 um. A row of macros is 2,245.8 um with halos,
   which leaves an east strip of 680.2 um. The north and south channels
   between the middle buffer slots and the edge slots are 413.5 um high, and
-  the west strip between the estimate pairs is 962.8 um. The cell area is
+  the west strip between the estimate pairs is 1,182.6 um. The cell area is
   1.6 times the planned 0.80 mm2, with 13,225 flops against the 7,000
   planned, so the outline is larger than the planned 2,630 x 1,460 um.
   Later RTL changes need a reason from a report, a review or a failing test,
   given in the commit.
 
 Macros
-  The macros are placed as follows.
+  The floorplan script places the macros from the core outline, as worked
+  out under Regions and Row width below. The lower-left corners are in die
+  coordinates (the core starts at 10.08, 11.34) and were read back from the
+  release 1.0 database.
 
   .. list-table::
      :header-rows: 1
@@ -533,24 +536,31 @@ Macros
      * - macros
        - orientation
        - place
+       - lower left (um)
      * - estimate pair, antenna 0
        - R0, pins facing south
        - north edge, west end
+       - x 10.08 and 725.76, y 1,413.72
      * - estimate pair, antenna 1
        - MX, pins facing north
        - south edge, west end
+       - x 10.08 and 725.76, y 11.34
      * - buffer slot 0
        - R0, pins facing south
        - north edge, one halo east of the antenna 0 pair
+       - x 1,441.44, y 1,443.96
      * - buffer slot 1
        - MX, pins facing north
        - south edge, one halo east of the antenna 1 pair
+       - x 1,441.44, y 11.34
      * - buffer slot 2
        - MX, pins facing north
        - middle, above slot 3
+       - x 1,441.44, y 839.16
      * - buffer slot 3
        - R0, pins facing south
        - middle, back to back with slot 2
+       - x 1,441.44, y 616.14
 
   Every macro has its signal pins on its bottom edge on Metal2 and its
   supply pins upright on Metal4, and blocks Metal1 to Metal4. The
@@ -581,40 +591,56 @@ Regions
        - size
        - contents
      * - west strip, between the estimate pairs
-       - about 960 um tall
+       - 1,182.6 um tall
        - input, channel estimators, delay line, combiner
      * - north channel, between slots 0 and 2
-       - about 330 um tall
+       - 413.5 um tall
        - wrappers of slots 0 and 2, pending maps, start-time FIFO, phase
          tracker
      * - south channel, between slots 3 and 1
-       - about 330 um tall
+       - 413.5 um tall
        - wrappers of slots 1 and 3
      * - east strip, east of the slot column
-       - about 385 um wide, at least 150 um
+       - 680.2 um wide, at least 150 um
        - read multiplexer, derotator, active map, demapper, east pin
          registers
 
-  The west strip is 1,460 - 2 x 219.77 - 2 x 30 = 960 um tall. The slot
-  column stacks to 4 x 191.34 = 765 um, and with one halo between slots 2
-  and 3 it leaves (1,460 - 765 - 30) / 2 = 332 um for each channel, halos
-  included.
+  The west strip and the channels are measured from macro to macro, halos
+  included, and the east strip from the halo of the slot column to the
+  core edge (see Row width). They follow from the core of 430 rows of
+  3.78 um, because the script puts every macro on a row boundary. The
+  antenna 1 pair and slot 1 sit on the south edge of the core. The
+  antenna 0 pair goes on the highest row that still holds it, 371 rows
+  (1,402.38 um) up, and slot 0 379 rows (1,432.62 um) up. The west strip
+  is therefore 1,402.38 - 219.77 = 1,182.61 um tall, or 1,122.61 um
+  outside the two halos.
+
+  Slots 2 and 3 are placed half a halo above and below the middle of the
+  core (812.70 um), rounded outwards to whole rows, at 219 rows
+  (827.82 um) and 160 rows (604.80 um) up, so 31.68 um lie between them.
+  That leaves 1,432.62 - 827.82 - 191.34 = 413.46 um for the north channel
+  and 604.80 - 191.34 = 413.46 um for the south one. The script stops if
+  either channel is narrower than three halos.
+
+  Note that the floorplan log prints 962.84 um for the west strip. That
+  line takes the estimate height off once too often, and the gap between
+  the pairs in the database is the 1,182.61 um above.
 
 Row width
   A row along the north or south edge holds an estimate pair and a buffer
-  slot, starting at the west edge of the core. With a halo inside the pair
-  and one between the pair and the slot it is
+  slot, starting at the west edge of the core. Each estimate macro takes
+  its width and one halo, rounded up to whole sites of 0.48 um
+  (685.49 + 30 = 715.49, so 715.68 um), and the slot follows, so the row is
 
-  | 2 x 685.49 + 784.48 + 2 x 30 = 2,215 um
+  | 2 x 715.68 + 784.48 = 2,215.84 um
 
-  The east strip starts one more halo further east, at 2,245 um, so at a
-  core width of 2,630 um it is 385 um wide. The strip must keep at least
-  150 um, which needs a core of at least 2,395 um, that is
-  2,395 x 2,395 / 1.8 = 3.19 mm2 of core, or 3.19 x 0.52 - 1.203 = 0.45 mm2
-  of cells. The plan therefore holds while the cell area stays above about
-  0.45 mm2, and the floorplan script stops when the row and the strip do not
-  fit. For example, a measured 0.60 mm2 gives a core of 2,498 x 1,388 um and
-  an east strip of 253 um.
+  The east strip starts one more halo further east, at 2,245.84 um from
+  the core's west edge (x 2,255.92 in the die). With the core width of
+  2,926.08 um it is 680.24 um wide. The strip must keep at least 150 um,
+  which needs a core of at least 2,396 um, and the floorplan script stops
+  when the row and the strip do not fit. At 52% and 1.8:1 that core is
+  2,396 x 2,396 / 1.8 = 3.19 mm2, or 3.19 x 0.52 - 1.203 = 0.45 mm2 of
+  cells, a bound the frozen 1.2665 mm2 clears by far.
 
 Pins
   .. list-table::
