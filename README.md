@@ -65,8 +65,12 @@ Release 1.0 is the database that `make signoff` builds from commit
 caaf90f. The commits after it change only documents and records (this
 README, doc/, runs/ and the regenerated doc/port_table.rst), so a clean
 checkout of any of them builds the same database. `make signoff` rebuilds
-every result from a clean checkout in about three and a half hours on 8
-threads, and puts the hand-off views in build/ofdmrx/handoff/:
+every result from a clean checkout. A whole run from a clean clone of
+684dc74 (the release 1.0 sources) on 8 threads took 5 h 28 min, 95 minutes
+of it in the DRC deck's extra rules. The stage times in the Release 1.0 run
+record are not those of a clean run, because that build kept the stages up
+to routing that make had built at a4a5015. The hand-off views go to
+build/ofdmrx/handoff/:
 
 | view | file |
 |---|---|
@@ -99,6 +103,11 @@ database:
   wires the router cannot read back (DRT-1010), so a round takes about ten
   minutes however small the change.
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
+- The sign-off `rtl` check passes but is not a full proof. Of its 43,619
+  compare points, 305 (u_demap.a_half_2 and others, most of them bits of the
+  estimators' and the derotator's product registers) rest on 20,000 random
+  cycles of simulation, which found no difference, rather than on a proof
+  (ofdmrx specification, Verification).
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
   section of the specification.
@@ -147,7 +156,5 @@ side by side; from a clean clone of commit a6b2a82 CI took 389 s.
 | `make signoff` | layout to GDS and the hand-off views, then `signoff run` and the own checks side by side |
 | `make own-checks` | scan shift, four-state, Result 1, port table, latency, clock and timing-model checks |
 
-A full `make signoff` from a clean clone takes about three and a half hours
-on 8 threads (runs/release-1.0.rst).
 The build folder is `build/`, and every stage starts again only when the
 content of its inputs changes.
