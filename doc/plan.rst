@@ -898,6 +898,15 @@ of the netlist, timing in func and shift at the slow, typical and fast
 corners, placement, routing, antennas, power and IR drop of the layout, and
 DRC and LVS of the GDS.
 
+The ``rtl`` check compares the final netlist with the RTL register by
+register. On release 1.0 it proved the outputs (``scan_out`` left out),
+the clock and reset of every register, every macro input, and the next
+state of 13,489 of the 13,794 registers. The other 305 of its 43,619
+compare points (``u_demap.a_half_2`` and others, most of them bits of the
+estimators' and the derotator's product registers) are not proved. They
+rest on 20,000 random cycles of simulation, which found no difference, so
+for those registers the check is a simulation and not a proof.
+
 Our own checks cover what the sign-off tool does not:
 
 * ``make xcheck``, a four-state Icarus run from reset of the RTL (as Yosys
