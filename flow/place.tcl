@@ -9,9 +9,51 @@ set_dont_use $kit(dont_use)
 set_max_fanout 8 [current_design]
 set block [ord::get_db_block]
 
+# Read registers in front of their SRAM pins. Global placement pulls each one towards the logic its
+# output feeds, and one register of slot 2 ended 230 um from its pin, over the macro output's
+# 64 fF limit. Each goes to the first row past the halo, at its pin's x, and legalization spreads them.
+# They move before the ties are shared, since those without a reset take a tie on RESET_B.
+set scan_masters [dict values $kit(scan_twin)]
+set halo [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set pins_up [expr {[$macro getOrient] eq "MX"}]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set flops {}
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[[$inst getMaster] getName] in $scan_masters && [[$load getMTerm] getName] eq "D"} {
+                lappend flops $inst
+            }
+        }
+        if {[llength $flops] != 1} {
+            continue
+        }
+        set flop [lindex $flops 0]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$flop getMaster] getWidth]) / 2}]
+        if {$pins_up} {
+            set y [expr {[$macro_box yMax] + $halo}]
+        } else {
+            set y [expr {[$macro_box yMin] - $halo - [[$flop getMaster] getHeight]}]
+        }
+        $flop setLocation $x $y
+        incr moved
+    }
+}
+puts "Place: $moved SRAM read registers moved in front of their pins"
+
 # Ties: synthesis leaves one tie cell of each kind. repair_tie_fanout ignores its -max_fanout and
 # gives every load a tie cell of its own, so the loads are split here into groups of at most eight,
-# each within a 40 um bin, with a tie cell in the middle of each group.
+# each within a 40 um bin, with a tie cell in the middle of each group. A macro pin is binned where
+# the pin is, not at the macro's centre, so the SRAM test pins get ties along their pin edge.
 proc share_ties {master_name port fanout bin_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -32,6 +74,9 @@ proc share_ties {master_name port fanout bin_um} {
                 continue
             }
             set box [[$iterm getInst] getBBox]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+            }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $iterm $x $y]
@@ -72,46 +117,6 @@ set tie_fanout 8
 share_ties [lindex $kit(tie_low) 0] [lindex $kit(tie_low) 1] $tie_fanout 40
 share_ties [lindex $kit(tie_high) 0] [lindex $kit(tie_high) 1] $tie_fanout 40
 
-# Read registers in front of their SRAM pins. Global placement pulls each one towards the logic its
-# output feeds, and one register of slot 2 ended 230 um from its pin, over the macro output's
-# 64 fF limit. Each goes to the first row past the halo, at its pin's x, and legalization spreads them.
-set scan_masters [dict values $kit(scan_twin)]
-set halo [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
-set moved 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
-    }
-    set macro_box [$macro getBBox]
-    set pins_up [expr {[$macro getOrient] eq "MX"}]
-    foreach iterm [$macro getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set flops {}
-        foreach load [[$iterm getNet] getITerms] {
-            set inst [$load getInst]
-            if {[[$inst getMaster] getName] in $scan_masters && [[$load getMTerm] getName] eq "D"} {
-                lappend flops $inst
-            }
-        }
-        if {[llength $flops] != 1} {
-            continue
-        }
-        set flop [lindex $flops 0]
-        set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$flop getMaster] getWidth]) / 2}]
-        if {$pins_up} {
-            set y [expr {[$macro_box yMax] + $halo}]
-        } else {
-            set y [expr {[$macro_box yMin] - $halo - [[$flop getMaster] getHeight]}]
-        }
-        $flop setLocation $x $y
-        incr moved
-    }
-}
-puts "Place: $moved SRAM read registers moved in front of their pins"
-
 # Buffers at the ports, then slew, load and fanout. Case analysis hides scan_en and test_mode
 # from both commands, which left scan_en on one unbuffered net to every scan pin: free them here.
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -132,6 +137,23 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Tie nets after legalization: the longest bounding box and how many exceed 80 um
+set dbu [$block getDbUnitsPerMicron]
+set long_ties 0
+set longest 0.0
+foreach net [$block getNets] {
+    if {![string match tie_* [$net getName]]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+    set longest [expr {max($longest, $span)}]
+    if {$span > 80.0} {
+        incr long_ties
+    }
+}
+puts [format "Place: tie nets up to %.1f um (half perimeter), %d over 80 um" $longest $long_ties]
 
 # Reports
 set reports $build/reports
