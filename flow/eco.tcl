@@ -102,8 +102,10 @@ proc load_timing {db spef_stem} {
 
 # OpenRCX as sign-off runs it, one SPEF per corner, in an OpenROAD session of its own on a written
 # database. Extraction re-orders the paths of every wire in the database it runs on, and the router
-# then reads a routed block as 812,000 violations (1,440 without it) and never recovers; so this
-# session's wires stay as the router wrote them. A second read of a name annotates the nets again.
+# then reads a routed block as 812,000 violations (1,440 without it) and never recovers. It also reads
+# a turn into an extended point as a diagonal and stops (DRT-1010), which the SRAM pin stubs show on
+# about 640 nets. This session's wires therefore stay as the router wrote them, one segment per path.
+# A second read of a name annotates the nets again.
 proc read_corner_spefs {db stem} {
     set script $stem.tcl
     set out [open $script w]
@@ -491,72 +493,6 @@ proc eco_round {round} {
     return [llength $changed]
 }
 
-# Nets whose wire this router cannot read back. Where two paths of a net meet at a corner on one
-# layer and one of them ends in an explicit extension, the router joins the begin of one to the end of
-# the other, finds a diagonal and stops (DRT-1010, 'Unsupported non-orthogonal wire'); the wire in the
-# database is orthogonal. On the routed database of this block 854 nets had that shape, the router's
-# own output. Such a net loses its wire and is routed again from its guide. The shape is looked for
-# in the wires as the router wrote them, before any extraction has re-ordered them.
-proc note_unreadable_wires {} {
-    global block
-    set ::eco_unreadable [dict create]
-    set found 0
-    set decoder [odb::dbWireDecoder]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        $decoder begin $wire
-        set layer ""
-        set last ""
-        set ends [dict create]
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op <= 3} {
-                # PATH, JUNCTION, SHORT or VWIRE: a new path
-                set layer [[$decoder getLayer] getName]
-                set last ""
-            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-                lassign [$decoder getPoint] x y
-                set extended [expr {$op == $odb::dbWireDecoder_POINT_EXT}]
-                if {$last ne ""} {
-                    lassign $last x0 y0 extended0
-                    if {$x0 != $x || $y0 != $y} {
-                        set segment [list [expr {$x0 == $x ? "V" : "H"}] [expr {$extended0 || $extended}]]
-                        dict lappend ends "$layer $x0 $y0" $segment
-                        dict lappend ends "$layer $x $y" $segment
-                    }
-                }
-                set last [list $x $y $extended]
-            } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-                set last ""
-            }
-        }
-        dict for {point segments} $ends {
-            if {[llength $segments] > 1 && [llength [lsort -unique -index 0 $segments]] == 2
-                && [lsearch -index 1 $segments 1] >= 0} {
-                dict set ::eco_unreadable [$net getName] 1
-                incr found
-                break
-            }
-        }
-    }
-    return $found
-}
-set ::eco_unreadable [dict create]
-
-proc unreadable_wires {} {
-    global block
-    set nets {}
-    foreach name [dict keys $::eco_unreadable] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
 proc drop_wires {nets} {
     set dropped 0
     foreach net $nets {
@@ -568,13 +504,11 @@ proc drop_wires {nets} {
     return $dropped
 }
 
-# Detailed routing as the detailed-route stage runs it. A routed block's route can also stop with
-# DRT-1231 (a pin without access point) or DRT-1010 on a net the ECO did not touch: that net loses its
-# wire too and the router runs again.
+# Detailed routing as the detailed-route stage runs it. A route can stop with DRT-1231 (a pin without
+# access point) or DRT-1010 (a wire read back as a diagonal). The net it names loses its wire and the
+# router runs once more.
 proc route_changes {round} {
     global block reports
-    set unreadable [unreadable_wires]
-    puts "ECO: round $round: [drop_wires $unreadable] wires the router cannot read back are routed again"
     for {set attempt 1} {1} {incr attempt} {
         file delete -force $reports/eco_drt_violations.rpt
         utl::teeStringBegin
@@ -582,7 +516,7 @@ proc route_changes {round} {
                                -output_drc $reports/eco_drt_violations.rpt -verbose 1} message]
         set text [utl::teeStringEnd]
         if {!$failed} {
-            puts "ECO: round $round: detailed route done; [note_unreadable_wires] of its wires cannot be read back at [elapsed]"
+            puts "ECO: round $round: detailed route done at [elapsed]"
             return
         }
         set nets {}
@@ -624,7 +558,6 @@ proc count_markers {file} {
 
 read_db $build/route.odb
 set block [ord::get_db_block]
-puts "ECO: [note_unreadable_wires] wires the router cannot read back"
 set_routing_layers -signal $kit(min_signal_layer)-$top_layer -clock $kit(min_signal_layer)-$top_layer
 load_timing $build/route.odb $build/eco_before
 puts "ECO: timed on extracted parasitics at [elapsed]"
@@ -656,10 +589,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     report_figures "after round $round"
 }
 
-# Antennas: diodes only, as at detailed route, at most two rounds. The ECO's routes break the ratio
-# on nets it did not touch too, since every route also routes the unreadable wires again: in one run
-# a tie net to eight BIST byte-mask pins of an estimate SRAM still read 236 against 200 on Metal3
-# after one diode at a ratio margin of 10.
+# Antennas: diodes only, as at detailed route, at most two rounds. In one run a tie net to eight
+# BIST byte-mask pins of an estimate SRAM, routed again by the stage, still read 236 against 200 on
+# Metal3 after one diode at a ratio margin of 10.
 set markers [count_markers $reports/eco_drt_violations.rpt]
 set violations 0
 if {$routed} {

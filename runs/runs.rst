@@ -309,7 +309,8 @@ parasitics.
      - Release 1.0 run; The clean build (Timing after routing and the ECO stage)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
-comparison are in records of their own. Sign-off figures of release 1.0 are
+comparison are in records of their own, and so is the study of the wires
+the eco stage routed again (eco-reroute.rst). Sign-off figures of release 1.0 are
 in runs/signoff.csv, and its worst paths in paths_release_1.0.txt. Excerpts
 of the reports of the last placement are in place_paths_11787e5.txt, with
 its layout and density pictures in img/.

@@ -95,9 +95,9 @@ database:
   macro's edge (232 of the 240 such nets span more than 80 um). They are
   constant nets without timing, but they carry antenna diodes, and one of
   them needed the eco stage's second diode round (runs/eco-timing.rst).
-- Every route of the eco stage also routes again about 850 nets whose
-  wires the router cannot read back (DRT-1010), so a round takes about ten
-  minutes however small the change.
+- Every route of the eco stage takes about ten minutes on 8 threads however
+  small the change, because the router computes pin access for every
+  instance and sweeps the whole block twice (runs/eco-reroute.rst).
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
