@@ -703,36 +703,130 @@ Clock tree
 ==========
 
 The core clock enters at the middle of the west edge and the fabric clock on
-the north edge above the east strip. The IHP cells allow a fanout of at most
-8, which binds the clock nets too, so the leaf clusters have at most 8 sinks.
-The registers at the ports are kept within 500 ps of the mean clock arrival,
-from which the port budgets are counted.
+the north edge above the east strip. Release 1.0 left the core clock to the
+tree builder, which built one die-wide tree over the 241 clock gates and the
+free-running registers and then a tree of its own below every gate, wherever
+that gate's registers had been placed. The registers of one gate can span
+the die (the 1,023 behind ``u_mrc.u_part_gate`` lie between x = 23 and
+2,270 um), so the branches below the gates ranged from a few stages to more
+than twenty, and the builder filled the difference with chains of sg13g2_buf_16.
+The result was a mean register insertion of 4.24 ns at the slow corner with
+1.15 ns of spread, 4,658 buf_16 and 60.1 mW of clock power. From release 1.1
+the flow builds the core clock distribution itself in ``flow/cts.tcl``.
+
+Structure
+---------
+
+Every register is reached through the same sequence of stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - placed at
+   * - root
+     - one sg13g2_buf_16
+     - the ``core_clk`` pin
+   * - taps
+     - buf_16, buf_8 or buf_4 by the span they drive, at most eight loads
+     - the centre of the heads they drive
+   * - head
+     - a clock gate, or an sg13g2_buf_2 for free-running registers
+     - the centre of its registers
+   * - local buffer
+     - one buf_4 or buf_8
+     - the centre of the head's registers
+   * - leaf buffers
+     - up to eight buf_4, each driving up to eight registers
+     - the centre of their registers
+
+Heads are made from the placement. The registers behind each clock gate are
+grouped by 200 um regions. A region with fewer than 16 of them joins the
+nearest larger group within 600 um, and a group of more than 64 is cut in
+equal halves along its longer side until each part has 64 or fewer. The
+largest group keeps the original gate and every other group gets a copy of
+it, with the same ``GATE`` and ``SCE`` nets. The free-running registers are
+grouped the same way, each group behind an sg13g2_buf_2 that stands in for
+the gate's delay. The SRAM clock pins are heads of their own. So every head
+drives at most 64 registers within a few hundred microns, and below every
+head there are exactly two buffer levels.
+
+Above the heads, the taps split the heads into at most eight parts of equal
+count at every level, halving along the longer side each time, so every head
+is the same number of taps below the root. With about 600 heads there are
+four levels (the root drives two taps, one for each half of the die). The
+root stands at the pin so that the port's driver sees only a short stub.
+Wires longer than 1,000 um get a repeater. The root and the nets of the first
+taps carry a non-default rule of double width and spacing on Metal2 to
+Metal5 (``clock_trunk``), which the global route keeps.
+
+The root at the pin reaches the western half sooner than the eastern half,
+which has a repeater and about 1,500 um more wire. The flow therefore times
+the built tree and puts sg13g2_buf_2 in front of each head whose registers
+arrive more than 0.40 ns before the latest register, as many as keep that
+head's own latest register no later than the latest one. This is the only
+deliberate skew, and it is counted in the spread.
+
+The fabric clock has 101 registers near the north edge and is left to the
+tree builder.
+
+Expected figures
+----------------
+
+The stage delays at the slow corner come from the kit's Liberty with the
+placement's wire estimate (Metal4 and Metal5 for clock nets): a buf_16 tap
+driving a star of 0.3 to 0.6 pF takes 0.35 to 0.55 ns, a buf_8 or buf_4 on a
+local net of 20 to 80 fF 0.14 to 0.19 ns, and the clock gate into a single
+buffer 0.17 ns. Down the eastern half a register sees the port stub (0.1 ns),
+the root and a repeater (0.6 ns), three taps (about 1.0 ns), the head
+(0.17 ns) and two local levels (0.3 ns), about 2.2 ns in all and 2.7 ns at
+the far end. The western half is up to 0.9 ns sooner before balancing. After
+it, the registers should lie within about 0.5 ns below the latest one, with
+a mean of about 2.4 ns at the slow corner and about 1.3 ns at the fast
+corner, where every stage is roughly half as slow.
+
+The buffer count follows from the grouping: about 600 heads, one local
+buffer each and one leaf buffer for every eight registers (about 1,700),
+about 90 taps and a few hundred balancing buffers, so about 2,600 clock
+buffers and 330 copies of clock gates, against 4,658 buf_16 before. The
+capacitance switched every cycle falls with the buffer sizes and the shorter
+wires. On the same placement estimate the clock group of the power report
+drops from 52.6 mW (release 1.0's tree) to about 21 mW, which puts the
+sign-off figure on the sustained workload at about 25 mW against the 30 mW
+goal.
+
+SRAM clocks and hold
+--------------------
 
 The SRAM clock pins must be clocked no later than the registers that take
 their read data. The read path has only 0.8 to 1.0 ns of wire after the
 macro access (see the timing budget), and every picosecond by which the
-macro clock lags the register comes out of that. An early SRAM clock also
-helps the macro inputs, whose hold times reach 1.2 ns at the slow corner and
-0.5 ns at the fast corner. Met with a clock balanced to the registers, those
-hold times would cost about 700 delay cells. The macro input setup times stay
-below 0.9 ns at the slow corner, so the input side can afford the early
-clock.
+macro clock lags the register comes out of that. As heads, the SRAM pins
+arrive two stages sooner than the registers, about 0.5 ns early at the slow
+corner. An early SRAM clock also helps the macro inputs, whose hold times
+reach 1.2 ns at the slow corner and 0.5 ns at the fast corner. Met with a
+clock balanced to the registers, those hold times would cost about 700 delay
+cells. The macro input setup times stay below 0.9 ns at the slow corner, and
+the address and data paths have several nanoseconds to spare, so the input
+side can afford the early clock.
 
-The tree builder balances the branches behind the clock gates only
-coarsely. On the current layout the core registers arrive between 3.2 and
-4.2 ns at the slow corner, and each estimator's rotation products (the
-registers behind ``u_turn_gate``) were clocked about 0.6 ns before the
-registers that feed them, while their own outputs had 1.6 ns or more to
-spare. The flow therefore puts four sg13g2_buf_1 in front of the clock pin
-of both rotation gates after the tree is built. This is the only
-intentional skew in the design.
+Gates, scan and limits
+----------------------
 
-The registers behind one clock gate can lie far apart. The combiner's
-control bits, for example, are pulled towards the buffer slots, and the tree
-left leaf nets of 0.9 to 1.5 mm behind a single buffer, with 290 ps of slew
-at the typical corner against the 150 ps allowed at a register's clock pin.
-The flow cuts every clock wire into lengths of at most 400 um with buffers
-once the tree is built.
+Copies of a clock gate share its enable and its test enable, so they open
+and close in the same cycle. The enable nets then have more loads, which the
+repair after the tree buffers within the fanout limit, and the gating checks
+at the copies are timed like every other endpoint. In shift mode ``scan_en``
+holds every gate open, both clocks run at 25 MHz and the chains keep to one
+clock each, so the copies change nothing for scan. The IHP cells allow a
+fanout of at most 8, which binds the clock nets too, and no tap, head or leaf
+drives more than eight loads. The registers at the ports are kept within
+500 ps of the mean clock arrival, from which the port budgets are counted.
+
+The useful skew of release 1.0 (four buf_1 in front of each estimator's
+rotation gate, which the old tree clocked 0.6 ns early) is left out, since
+every gate now sits at the same depth.
 
 
 Timing after routing

@@ -13,11 +13,17 @@ PLACE_ROUTABILITY ?= 0
 SETUP_MARGIN ?= 0.10
 REPAIR_TNS ?= 100
 MAX_ROUTING_LAYER ?= TopMetal1
-CTS_CLUSTER_SIZE ?= 8
-CTS_CLUSTER_DIAMETER ?= 50
-CTS_BUF_DISTANCE ?= 100
 HOLD_MARGIN ?= 0.04
-CLOCK_WIRE_UM ?= 400
+# Clock distribution: heads from 200 um regions, at most 64 registers each, small groups joined
+# within three regions; repeaters past 1,000 um; heads more than 0.40 ns early get buf_2 pads
+CTS_REGION_UM ?= 200
+CTS_GATE_LOADS ?= 64
+CTS_MERGE_REGIONS ?= 3
+CTS_FREE_HEAD ?= sg13g2_buf_2
+CLOCK_TRUNK_UM ?= 1000
+CTS_WINDOW ?= 0.40
+CTS_PAD_STEP ?= 0.13
+CTS_PAD_BUF ?= sg13g2_buf_2
 DRT_END_ITER ?= 10
 MAX_SLEW ?= 0.8
 # ABC's delay target. A tighter one (5,500) took its deepest paths from 7.2 to 6.5 ns unloaded,
@@ -47,11 +53,15 @@ export PLACE_ROUTABILITY
 export SETUP_MARGIN
 export REPAIR_TNS
 export MAX_ROUTING_LAYER
-export CTS_CLUSTER_SIZE
-export CTS_CLUSTER_DIAMETER
-export CTS_BUF_DISTANCE
 export HOLD_MARGIN
-export CLOCK_WIRE_UM
+export CTS_REGION_UM
+export CTS_GATE_LOADS
+export CTS_MERGE_REGIONS
+export CTS_FREE_HEAD
+export CLOCK_TRUNK_UM
+export CTS_WINDOW
+export CTS_PAD_STEP
+export CTS_PAD_BUF
 export DRT_END_ITER
 export MAX_SLEW
 export CONSTRAINTS_DIR := constraints
@@ -111,8 +121,9 @@ $(eval $(call openroad_stage,global_place,global,$(BUILD)/pdn.odb,flow/scan.tcl 
 $(eval $(call openroad_stage,legalize,legal,$(BUILD)/global.odb))
 $(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) MAX_SLEW=$(MAX_SLEW)))
 $(eval $(call openroad_stage,cts,cts,$(BUILD)/placed.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
-    HOLD_MARGIN=$(HOLD_MARGIN) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
-    CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) MAX_SLEW=$(MAX_SLEW) CLOCK_WIRE_UM=$(CLOCK_WIRE_UM)))
+    HOLD_MARGIN=$(HOLD_MARGIN) MAX_SLEW=$(MAX_SLEW) CTS_REGION_UM=$(CTS_REGION_UM) CTS_GATE_LOADS=$(CTS_GATE_LOADS) \
+    CTS_MERGE_REGIONS=$(CTS_MERGE_REGIONS) CTS_FREE_HEAD=$(CTS_FREE_HEAD) CLOCK_TRUNK_UM=$(CLOCK_TRUNK_UM) \
+    CTS_WINDOW=$(CTS_WINDOW) CTS_PAD_STEP=$(CTS_PAD_STEP) CTS_PAD_BUF=$(CTS_PAD_BUF)))
 $(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     REPAIR_TNS=$(REPAIR_TNS) HOLD_MARGIN=$(HOLD_MARGIN) MAX_SLEW=$(MAX_SLEW)))
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \

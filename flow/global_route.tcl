@@ -18,10 +18,12 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
-# The tree's non-default rules come off. With them the router spent three rounds of 50
-# congestion iterations on the clock nets alone, taking the rules off one net at a time.
+# Non-default rules come off every net but the clock trunk. With the tree builder's rules on
+# all its nets, the router spent three rounds of 50 congestion iterations on the clock nets
+# alone, taking the rules off one net at a time.
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
         $net setNonDefaultRule NULL
     }
 }
