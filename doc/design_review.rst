@@ -225,3 +225,159 @@ These cases were not given a severity.
        and applies the last, so such a map applies from the next burst.
      - framing (LLR_DELAY lowered with a map naming the dropped symbol)
      - passes: framing
+
+
+Release 1.0 review
+==================
+
+A full ``make signoff`` from a clean clone of release 1.0, run as a new user
+would run it, gave SIGNOFF PASS. Reading its reports gave the findings
+below, which release 1.1 closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - In shift mode the reset synchronizers are bypassed, so ``core_rst_n``
+       reaches 2,489 reset pins directly and ``fab_rst_n`` 47. Both had
+       their hold cut and ``fab_rst_n`` had no input delay, so reset removal
+       against the tester's clock was never timed.
+     - medium
+     - Shift mode holds both resets at 1 by case analysis. The scan
+       protocol releases them before the first shift and keeps them high
+       to the last capture, and the scan check fails if either moves.
+       Stuck-at faults on the reset pins are not covered by scan capture.
+     - ``signoff run`` (sdc, constrained, crossings, exceptions, slack,
+       clocks) on the release 1.0 database, make scan-check, and the same
+       check on a bench copy that pulses ``core_rst_n`` mid-shift (fails)
+     - fixed
+   * - V2
+     - Shared tie cells served SRAM test pins up to 768 um apart (232 of
+       240 such nets over 80 um), because a macro's loads were binned at
+       the macro's centre. The SRAM read registers also moved after the
+       ties were shared and stretched 106 ``RESET_B`` tie nets.
+     - low
+     - Macro pins are binned where the pin is, and the read registers move
+       before the ties are shared. The placement stage reports the longest
+       tie net.
+     - placement stage report (``Place: tie nets``)
+     - fixed in the flow, figures in the run record
+   * - V3
+     - About 850 nets were routed again in every ECO round, which looked
+       like DRT-1010 (wires the router cannot read back).
+     - low
+     - The ECO stage's own shape test dropped their wires before each
+       route. The router reads them back correctly, since the stage
+       extracts in a separate session, so the test is gone and only the
+       changed nets are routed again. The round time is fixed cost (pin
+       access and the first passes), not those nets.
+     - ECO reproduction with five resized buffers (runs/eco-reroute.rst)
+     - fixed
+   * - V4
+     - The plan gave pre-freeze figures for the macro rows and strips.
+     - low
+     - Figures recomputed from the frozen floorplan.
+     - doc/plan.rst (Floorplan)
+     - fixed
+   * - V5
+     - The README gave about three and a half hours for a clean
+       ``make signoff``; the clean run took 5 h 28 min on 8 threads.
+     - low
+     - The README gives the clean run's time and names the run.
+     - README
+     - fixed
+   * - V6
+     - 305 of 43,619 compare points of the ``rtl`` check rest on 20,000
+       random cycles, not on a proof.
+     - low
+     - Said plainly in the README and in the specification's
+       verification section.
+     - README, doc/plan.rst (Verification)
+     - stated
+
+
+Clock plan review
+=================
+
+The clock distribution of release 1.1 changes the architecture, so its plan
+was reviewed before the layout run by a reader who had only the
+requirements and the plan. The reader worked the cases below through it
+with the kit's Liberty figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The first tap levels drive stars of up to about 0.57 pF (eight taps
+       over half the die). A buf_16 then gives about 0.24 ns of slew at the
+       slow corner, over 150 ps, and the plan did not mention the bar.
+     - high
+     - The sign-off bar is 150 ps at register and macro clock pins at the
+       typical corner, and every such pin hangs on a leaf buffer of at most
+       eight registers. The plan now says so, and the stage reports the
+       slowest edge in the tree so that the star nets are watched.
+     - make clock-check and the sign-off check ``clocks`` on the routed
+       database
+     - open until the routed run
+   * - C2
+     - The balancing rule read as "as many buffers as fit", which lifts
+       every western head to the latest register and gives a mean of about
+       2.6 ns and about 3,400 pads (7 mW).
+     - high
+     - The rule is the smallest number of pads that brings a head's
+       earliest register inside the 0.40 ns window, capped so that its
+       latest register stays no later than the latest one. The build gives
+       856 pads on 374 heads and a mean of 2.35 ns on the placement
+       estimate.
+     - CTS stage report, make clock-check
+     - fixed in the plan, figures in the run record
+   * - C3
+     - The SRAM lead is deliberate skew too, and counted in the register
+       spread it would break the 0.6 ns bar. The plan did not say whether
+       balancing treats the SRAM heads.
+     - medium
+     - SRAM pins are left out of balancing and are not registers, so they
+       are outside the register spread. Their lead (0.31 to 0.84 ns at the
+       slow corner on the placement estimate) is reported per pin.
+     - reports/cts_sram_clocks.txt, make clock-check
+     - fixed in the plan
+   * - C4
+     - With a 0.5 ns lead, a register driving a macro data input directly
+       misses the macro's hold (about 1.0 ns at the slow corner) by about
+       0.2 ns, and the plan spoke of hold repair at the fast corner only.
+     - medium
+     - The hold repair works at both corners, and most western macro pins
+       lead by 0.8 ns. The plan now says so.
+     - sign-off check ``slack`` (hold at both corners)
+     - open until the routed run
+   * - C5
+     - Paths between the halves share only the root, so the clock derate
+       costs about 0.23 ns and the window up to 0.45 ns more, against the
+       8.0 ns of path that the timing budget counts.
+     - medium
+     - Stated in the plan. The repair stages hold setup on those paths.
+     - sign-off check ``slack``
+     - open until the routed run
+   * - C6
+     - The useful skew on the rotation gates was dropped by an argument
+       about depth, but it compensated the gate's lead over the registers
+       feeding the products.
+     - low
+     - The plan gives the reason from the new tree, and the paths are
+       judged again on the global route.
+     - global route timing report
+     - open until the global route

@@ -763,10 +763,13 @@ Metal5 (``clock_trunk``), which the global route keeps.
 
 The root at the pin reaches the western half sooner than the eastern half,
 which has a repeater and about 1,500 um more wire. The flow therefore times
-the built tree and puts sg13g2_buf_2 in front of each head whose registers
-arrive more than 0.40 ns before the latest register, as many as keep that
-head's own latest register no later than the latest one. This is the only
-deliberate skew, and it is counted in the spread.
+the built tree and puts sg13g2_buf_2 in front of each head whose earliest
+register arrives more than 0.40 ns before the latest register in the block.
+A head gets the smallest number of them (about 0.13 ns each at the slow
+corner) that brings its earliest register inside that window, but never so
+many that its own latest register passes the latest one. The SRAM heads are
+left out of this step, so they keep their lead. This padding is the only
+deliberate skew between registers, and the spread bar counts it.
 
 The fabric clock has 101 registers near the north edge and is left to the
 tree builder.
@@ -787,9 +790,12 @@ a mean of about 2.4 ns at the slow corner and about 1.3 ns at the fast
 corner, where every stage is roughly half as slow.
 
 The buffer count follows from the grouping: about 600 heads, one local
-buffer each and one leaf buffer for every eight registers (about 1,700),
-about 90 taps and a few hundred balancing buffers, so about 2,600 clock
-buffers and 330 copies of clock gates, against 4,658 buf_16 before. The
+buffer each and one leaf buffer for every eight registers (about 1,900),
+about 90 taps and the balancing buffers. The western heads need two to four
+of those each, so there are about 900 of them, and about 3,400 clock buffers
+in all, almost all buf_2 and buf_4, with 330 copies of clock gates, against
+4,658 buf_16 before. A balancing buffer drives one pin a few microns away
+and costs about 2 uW, so all of them together take about 2 mW. The
 capacitance switched every cycle falls with the buffer sizes and the shorter
 wires. On the same placement estimate the clock group of the power report
 drops from 52.6 mW (release 1.0's tree) to about 21 mW, which puts the
@@ -803,13 +809,30 @@ The SRAM clock pins must be clocked no later than the registers that take
 their read data. The read path has only 0.8 to 1.0 ns of wire after the
 macro access (see the timing budget), and every picosecond by which the
 macro clock lags the register comes out of that. As heads, the SRAM pins
-arrive two stages sooner than the registers, about 0.5 ns early at the slow
-corner. An early SRAM clock also helps the macro inputs, whose hold times
+arrive three stages sooner than the registers (gate, local buffer and leaf
+buffer), and the western macros also miss the balancing pads, so the lead is
+0.3 to 0.85 ns at the slow corner (``reports/cts_sram_clocks.txt`` lists it
+for every pin). The SRAM pins are not registers and are not counted in the
+register spread. An early SRAM clock also helps the macro inputs, whose hold times
 reach 1.2 ns at the slow corner and 0.5 ns at the fast corner. Met with a
 clock balanced to the registers, those hold times would cost about 700 delay
 cells. The macro input setup times stay below 0.9 ns at the slow corner, and
 the address and data paths have several nanoseconds to spare, so the input
-side can afford the early clock.
+side can afford the early clock. The hold repair works at both corners, so
+a macro input whose register sits close to the pin is mended wherever its
+hold is short.
+
+Slew
+----
+
+Sign-off holds the clock pins of registers and macros to 150 ps at the
+typical corner. Every register clock pin hangs on a leaf buffer with at most
+eight registers within a few tens of microns (about 30 fF), so the slew
+there is set by a buf_4 on a short net, well under the bar at every corner.
+The taps of the first two levels drive stars of 0.3 to 0.6 pF, whose edges
+reach about 0.2 ns at the slow corner. They only reach tap inputs, but they
+are what the insertion is most sensitive to, so the build reports the
+slowest edge anywhere in the tree.
 
 Gates, scan and limits
 ----------------------
@@ -825,8 +848,17 @@ drives more than eight loads. The registers at the ports are kept within
 500 ps of the mean clock arrival, from which the port budgets are counted.
 
 The useful skew of release 1.0 (four buf_1 in front of each estimator's
-rotation gate, which the old tree clocked 0.6 ns early) is left out, since
-every gate now sits at the same depth.
+rotation gate) is left out. It was there because the old tree clocked that
+gate's branch 0.6 ns before the registers feeding the rotation products.
+With every register the same number of stages down, those registers and the
+products arrive within the same 0.40 ns window, and their paths are judged
+again on the global route (see the run record).
+
+Paths between the two halves of the die share only the root, so the 5%
+clock derate applies to about 2.3 ns of tree on each side, about 0.23 ns,
+and the balancing window comes on top. The timing budget below counts
+8.0 ns of path. The repair stages close the difference on the few paths
+that cross the die at full length.
 
 
 Timing after routing

@@ -57,6 +57,10 @@ CLOCK_ODB ?= $(BUILD)/final.odb
 CLOCK_SPEF_SLOW ?= $(HANDOFF)/$(TOP)_slow.spef
 CLOCK_SPEF_FAST ?= $(HANDOFF)/$(TOP)_fast.spef
 CLOCK_PORT_SKEW_PS ?= 500
+# Release 1.1 bars on the core clock's register insertion at the slow corner, deliberate skew included
+CLOCK_INSERTION_CLOCK ?= core_clk
+CLOCK_INSERTION_MEAN_NS ?= 2.5
+CLOCK_INSERTION_SPREAD_NS ?= 0.6
 CLOCK_REPORT ?= $(BUILD)/reports/clock_check.txt
 
 .PHONY: clock-check
@@ -66,6 +70,8 @@ clock-check: $(BUILD)/kit.tcl
 	@rm -f $(CLOCK_REPORT)
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
 	    CLOCK_PORT_SKEW_PS=$(CLOCK_PORT_SKEW_PS) CLOCK_REPORT=$(CLOCK_REPORT) \
+	    CLOCK_INSERTION_CLOCK=$(CLOCK_INSERTION_CLOCK) CLOCK_INSERTION_MEAN_NS=$(CLOCK_INSERTION_MEAN_NS) \
+	    CLOCK_INSERTION_SPREAD_NS=$(CLOCK_INSERTION_SPREAD_NS) \
 	    UTILIZATION_LOW=$(UTILIZATION_LOW) UTILIZATION_HIGH=$(UTILIZATION_HIGH) \
 	    $(OPENROAD_RUN) flow/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; \
 	    status=$$?; test -f $(CLOCK_REPORT) && cat $(CLOCK_REPORT); grep "^Error" $(BUILD)/logs/clock_report.log; \

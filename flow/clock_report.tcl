@@ -42,6 +42,9 @@ proc stop {message} {
 
 set odb_file [setting CLOCK_ODB]
 set skew_bound [number CLOCK_PORT_SKEW_PS]
+set insertion_clock [setting CLOCK_INSERTION_CLOCK]
+set insertion_mean_bound [number CLOCK_INSERTION_MEAN_NS]
+set insertion_spread_bound [number CLOCK_INSERTION_SPREAD_NS]
 set utilization_low [number UTILIZATION_LOW]
 set utilization_high [number UTILIZATION_HIGH]
 if {![file isfile $odb_file]} {
@@ -178,6 +181,7 @@ say ""
 say "Insertion delay, rising edge midway between early and late (ns)"
 say [format "%-10s %-10s %-6s %7s %8s %8s %8s" clock sinks corner pins min mean max]
 set mean {}
+set spread {}
 set clocks [lsort [lmap clock [all_clocks] {get_property $clock name}]]
 foreach clock $clocks {
     if {![dict exists $sinks [list $clock registers]]} {
@@ -200,10 +204,26 @@ foreach clock $clocks {
             lassign [statistics $values] least average most count
             if {$kind eq "registers"} {
                 dict set mean $clock $corner $average
+                dict set spread $clock $corner [expr {$most - $least}]
             }
             say [format "%-10s %-10s %-6s %7d %8.3f %8.3f %8.3f" $clock $kind $corner $count $least $average $most]
         }
     }
+}
+
+# Register insertion bars at the slow corner
+if {![dict exists $mean $insertion_clock slow]} {
+    stop "no register insertion of $insertion_clock at the slow corner"
+}
+set average [dict get $mean $insertion_clock slow]
+set width [dict get $spread $insertion_clock slow]
+say [format "%s registers at the slow corner: mean %.3f ns (bar %.2f), max minus min %.3f ns (bar %.2f)" \
+    $insertion_clock $average $insertion_mean_bound $width $insertion_spread_bound]
+if {$average > $insertion_mean_bound} {
+    fail [format "mean register insertion of %s is %.3f ns, over %.2f ns" $insertion_clock $average $insertion_mean_bound]
+}
+if {$width > $insertion_spread_bound} {
+    fail [format "register insertion of %s spreads over %.3f ns, more than %.2f ns" $insertion_clock $width $insertion_spread_bound]
 }
 
 # Port groups and the ports left out of them

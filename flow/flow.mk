@@ -129,9 +129,11 @@ $(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES),MAX_
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     DRT_END_ITER=$(DRT_END_ITER)))
 
-# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics
-ECO_HOLD_MARGIN ?= 0.025
-ECO_SETUP_MARGIN ?= 0.05
+# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics. The margins
+# sit 10 ps above the slack that release 1.0 signed off (+0.058 ns setup, +0.025 ns hold), which
+# each release must keep.
+ECO_HOLD_MARGIN ?= 0.035
+ECO_SETUP_MARGIN ?= 0.07
 ECO_ROUNDS ?= 3
 export ECO_HOLD_MARGIN
 export ECO_SETUP_MARGIN

@@ -109,6 +109,15 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
 reason = "the interface specification decodes word accesses on ahb_haddr[11:2], takes SEQ like NONSEQ, treats every burst beat as a single transfer and does not check ahb_hprot"
 
+# Release 1.1 power goals on the sustained workload (release 1.0: clock 60.1 mW, total 119.8 mW)
+[[goal]]
+figure = "clock_power_mw"
+max = 30
+
+[[goal]]
+figure = "power_mw"
+max = 95
+
 # Committed hand-off views, refreshed by make views, against the ones just built
 [[rebuilt]]
 committed = "views/ofdmrx.lef"
