@@ -16,6 +16,7 @@ from liberty import LibertyError, cells, library_cell_names  # noqa: E402
 
 KITS = ("sky130", "ihp")
 TITLE = {"sky130": "sky130 (old)", "ihp": "IHP SG13G2 (new)"}
+COPY = re.compile(r"^(.*)_copy_\d+$")
 
 
 class TableError(Exception):
@@ -144,8 +145,25 @@ def survey(kit, netlist, files, top):
     wrappers = {module for module, inside in children.items()
                 if inside and all(kind.startswith(("sg13g2_", "sky130_")) for kind in inside.values())}
     memories = [(path, cell, owner(path, top, children, set())) for cell, path in placed if cell in macros]
-    gates = [(path, cell, owner(path, top, children, wrappers)) for cell, path in placed if cell in gate_cells]
-    return {"memories": sorted(memories), "gates": sorted(gates), "macros": macros, "netlist": netlist}
+    # The clock tree stage copies a gate per region of its registers: a copy counts under its original
+    gates, copies = [], Counter()
+    for cell, path in placed:
+        if cell not in gate_cells:
+            continue
+        original = COPY.match(path)
+        if original:
+            copies[original.group(1)] += 1
+        else:
+            gates.append((path, cell, owner(path, top, children, wrappers)))
+    # Copies named before the tree stage kept brackets carry underscores instead
+    originals = {path: path for path, _, _ in gates}
+    originals.update({re.sub(r"[\[\]]", "_", path): path for path, _, _ in gates})
+    copies = Counter({originals.get(path, path): count for path, count in copies.items()})
+    unknown = set(copies) - {path for path, _, _ in gates}
+    if unknown:
+        raise TableError(f"{kit}: clock-gate copies without their original: {', '.join(sorted(unknown)[:5])}")
+    return {"memories": sorted(memories), "gates": sorted(gates), "copies": copies, "macros": macros,
+            "netlist": netlist}
 
 
 # Document
@@ -213,19 +231,25 @@ def document(data, sources):
     lines += [f"The sky130 gates are ``{'``, ``'.join(cell_names['sky130'])}`` and the IHP gates "
               f"``{'``, ``'.join(cell_names['ihp'])}``. They are counted by the RTL module that instantiates "
               "``ofdmrx_clock_gate``; every instance is listed in the appendix.", ""]
+    lines += ["The IHP layout also has copies of some gates, each with the original's enables and a share of "
+              "its registers, which the clock tree stage places near those registers. They are counted in "
+              "their own column and are no instances of the RTL.", ""]
     counts = {kit: Counter(module for _, _, module in data[kit]["gates"]) for kit in KITS}
+    copied = Counter()
+    for path, _, module in data["ihp"]["gates"]:
+        copied[module] += data["ihp"]["copies"][path]
     modules = sorted(set(counts["sky130"]) | set(counts["ihp"]))
-    rows = [[f"``{module}``", counts["sky130"][module], counts["ihp"][module]] for module in modules]
-    rows.append(["total", len(data["sky130"]["gates"]), len(data["ihp"]["gates"])])
-    lines += table(["module", "sky130", "IHP"], rows)
+    rows = [[f"``{module}``", counts["sky130"][module], counts["ihp"][module], copied[module]] for module in modules]
+    rows.append(["total", len(data["sky130"]["gates"]), len(data["ihp"]["gates"]), sum(copied.values())])
+    lines += table(["module", "sky130", "IHP", "IHP copies"], rows)
 
     lines += ["", "Appendix: clock-gate instances", "==============================", ""]
     paths = {kit: {path for path, _, _ in data[kit]["gates"]} for kit in KITS}
     module_of = {path: module for kit in KITS for path, _, module in data[kit]["gates"]}
     rows = [[f"``{path}``", f"``{module_of[path]}``", "yes" if path in paths["sky130"] else "no",
-             "yes" if path in paths["ihp"] else "no"]
+             "yes" if path in paths["ihp"] else "no", data["ihp"]["copies"][path]]
             for path in sorted(paths["sky130"] | paths["ihp"])]
-    lines += table(["instance", "module", "sky130", "IHP"], rows)
+    lines += table(["instance", "module", "sky130", "IHP", "IHP copies"], rows)
     return "\n".join(lines).rstrip() + "\n"
 
 
@@ -257,7 +281,8 @@ def main():
     Path(args.out).write_text(text)
     for kit in KITS:
         print(f"port-table {kit}: {len(data[kit]['memories'])} memories "
-              f"({', '.join(data[kit]['macros'])}), {len(data[kit]['gates'])} clock gates")
+              f"({', '.join(data[kit]['macros'])}), {len(data[kit]['gates'])} clock gates, "
+              f"{sum(data[kit]['copies'].values())} copies")
     print(f"port-table: wrote {args.out}")
     return 0
 
