@@ -12,7 +12,7 @@ registers had been placed, and the registers of one gate can span the die
 then balanced the shallow branches against the deep ones with chains of
 buf_16 (133 ``delaybuf`` in a row in one trial).
 
-We judged each idea on the clock tree stage alone, with the placement's
+The trials were variants of ``flow/cts.tcl``, run on a copy of the placed database and not committed. The build's stage is the committed script at 1cbedc2. We judged each idea on the clock tree stage alone, with the placement's
 wire estimate, ``make clock-check`` (mean and spread of the register
 insertion at the slow corner) and the clock group of ``report_power`` at the
 slow corner with default activities. That power figure is not the sign-off

@@ -307,6 +307,39 @@ parasitics.
      - 93,347 placed
      - 64.5%
      - Release 1.0 run; The clean build (Timing after routing and the ECO stage)
+   * - release 1.1 clock distribution, trials 1 to 9 on the placement estimate
+     - variants of flow/cts.tcl before 1cbedc2, not committed
+     - clock tree
+     - -0.24 to +0.02 (stage)
+     - 
+     - +0.03 to +0.04 (stage)
+     - not routed
+     - 
+     - 
+     - 
+     - Clock distribution of release 1.1
+   * - release 1.1 candidate, designed clock tree
+     - 1cbedc2
+     - clock tree
+     - -0.058 (stage)
+     - -0.095
+     - +0.039 (stage)
+     - not routed
+     - 
+     - 
+     - 61%
+     - Clock distribution of release 1.1
+   * - global route of the same
+     - 1cbedc2
+     - global route
+     - -0.068
+     - -0.392
+     - -0.031
+     - 0
+     - 
+     - 90,463 placed
+     - 
+     - Clock distribution of release 1.1
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires

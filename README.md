@@ -14,17 +14,19 @@ eight SRAM macros.
 
 ## Status
 
-The block is **signed off**. `make signoff` in a clean clone, at commit
-caaf90f, gave SIGNOFF PASS at `ofdmrx` with no open item (there is no
-signoff/pending), and every own check passed: scan shift through all nine
-chains, four-state, Result 1, port table, latency, clock and utilization,
-and the timing models. `signoff run --release` on the same build also gave
-SIGNOFF PASS. The clone's stages up to routing were built at a4a5015 and
-kept by make at caaf90f, since their inputs had not changed
-(runs/release-1.0.rst). The RTL is frozen at commit b90df52 (NUM_TAPS 2, all
-eight macros), and the outline is fixed at the frozen synthesis
-(doc/plan.rst, Floorplan). The runs and their records are in runs/ (start
-with runs/runs.rst).
+Release 1.0 (commit caaf90f) is **signed off**. `make signoff` in a clean
+clone gave SIGNOFF PASS at `ofdmrx` with no open item, every own check
+passed, and `signoff run --release` on the same build also gave SIGNOFF
+PASS (runs/release-1.0.rst). The RTL is frozen at commit b90df52 (NUM_TAPS
+2, all eight macros), and the outline is fixed at the frozen synthesis
+(doc/plan.rst, Floorplan).
+
+Release 1.1 is **in progress and not signed off**. It keeps the frozen RTL
+and the testbench, and changes the clock distribution, the tie cells, the
+shift-mode resets and the ECO stage's rerouting (Release 1.1 below). Its
+first build has been judged on the clock tree and the global route, and its
+routed, signed-off figures are not in yet. The runs and their records are
+in runs/ (start with runs/runs.rst).
 
 ## Targets and results
 
@@ -59,14 +61,36 @@ NUM_TAPS is 2. Every value from 2 to 5 gives about twice the planned
 instance count (the NUM_TAPS trial in runs/), so the instance figure
 stays above the plan with NUM_TAPS set.
 
+## Release 1.1
+
+The core clock is distributed by the flow's own stage (doc/plan.rst, Clock
+tree): a copy of each clock gate near every group of its registers, taps of
+equal depth from a root at the clock pin, two buffer levels below every
+gate, and buf_2 pads on the heads that the western half reaches early.
+Release 1.1 also holds both resets at 1 in shift mode, gives the SRAM test
+pins ties along their pin edge, and routes only the changed nets in the ECO
+stage. Its targets, each against release 1.0:
+
+| target | bar | release 1.0 | release 1.1 so far | from |
+|---|---|---|---|---|
+| core clock mean register insertion, slow corner | at most 2.5 ns | 4.24 ns | 2.35 ns | 1.0: `make clock-check` on the hand-off SPEF; 1.1: `make clock-check` on the clock tree stage's placement estimate, commit 1cbedc2 |
+| core clock register insertion, max minus min | at most 0.6 ns | 1.15 ns | 0.56 ns | as above |
+| clock power | at most 30 mW (goal in signoff/ofdmrx.toml) | 60.1 mW | not measured at sign-off yet; 23.4 mW against release 1.0's 52.6 mW on the same placement estimate | 1.0: `signoff run`; 1.1: clock group of `report_power` on the clock tree stage (runs/clock-distribution.rst) |
+| total power | at most 95 mW (goal) | 119.8 mW | not measured yet | `signoff run` |
+| setup slack, every corner | at least +0.058 ns | +0.058 ns | -0.068 ns at global route, before the ECO stage | global route report, commit 1cbedc2 |
+| hold slack, every corner | at least +0.025 ns | +0.025 ns | -0.031 ns at global route, before the ECO stage | as above |
+| global route overflow | none | 0 | 0 | as above |
+| longest tie net to macro pins | short | 720 um (228 of 240 over 80 um) | 75 um (none over 80 um) | bounding box of the tie nets, final.odb of 1.0 and grt.odb of 1.1 |
+| clock buffers | | 4,658 buf_16 | about 3,500, almost all buf_2 and buf_4, and 330 copies of clock gates | clock tree stage report |
+
 ## Release 1.0
 
 Release 1.0 is the database that `make signoff` builds from commit
-caaf90f. The commits after it change only documents and records (this
-README, doc/, runs/ and the regenerated doc/port_table.rst), so a clean
-checkout of any of them builds the same database. `make signoff` rebuilds
-every result from a clean checkout. A whole run from a clean clone of
-684dc74 (the release 1.0 sources) on 8 threads took 5 h 28 min, 95 minutes
+caaf90f. To rebuild it, clone the repository, check out caaf90f and run
+`make signoff` in the clean checkout. The commits up to 684dc74 changed
+only documents and records, and the later ones change the flow for
+release 1.1. A whole run from a clean clone of 684dc74 (the release 1.0
+sources) on 8 threads took 5 h 28 min, 95 minutes
 of it in the DRC deck's extra rules. The stage times in the Release 1.0 run
 record are not those of a clean run, because that build kept the stages up
 to routing that make had built at a4a5015. The hand-off views go to
@@ -91,14 +115,15 @@ estimates).
 
 ## Open items
 
-Nothing is open for sign-off. Weaknesses that stand in the released
-database:
+Release 1.1 is not signed off: its routed database, ECO and sign-off run
+are still to come, and after them a clean `make signoff`,
+`signoff run --record` and `signoff run --release`. Weaknesses that stand in
+release 1.0's database:
 
-- Shared tie cells are grouped by the centre of their loads' instances, so
+- Shared tie cells were grouped by the centre of their loads' instances, so
   a tie that holds SRAM test pins serves pins up to 768 um apart along the
-  macro's edge (232 of the 240 such nets span more than 80 um). They are
-  constant nets without timing, but they carry antenna diodes, and one of
-  them needed the eco stage's second diode round (runs/eco-timing.rst).
+  macro's edge (232 of the 240 such nets span more than 80 um). Release 1.1
+  fixes this in the placement stage.
 - Every route of the eco stage takes about ten minutes on 8 threads however
   small the change, because the router computes pin access for every
   instance and sweeps the whole block twice (runs/eco-reroute.rst).
