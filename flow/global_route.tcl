@@ -16,7 +16,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# TopMetal1 tracks lie 2.28 um apart, but a minimum wire and its spacing take 3.28 um, so no two
+# neighbouring tracks can both carry a wire. Counted at full capacity, the nets crossing the middle
+# SRAM pair north to south were packed into a 60 um window over the macros, where the detailed
+# router left nine shorts and spacing faults.
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # Non-default rules come off every net but the clock trunk. With the tree builder's rules on
 # all its nets, the router spent three rounds of 50 congestion iterations on the clock nets
