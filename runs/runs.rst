@@ -340,6 +340,28 @@ parasitics.
      - 90,463 placed
      - 
      - Clock distribution of release 1.1
+   * - detailed route of the same
+     - 1cbedc2
+     - detailed route, failed gate
+     - 
+     - 
+     - 
+     - 0
+     - 9 router markers (TopMetal1 over the middle SRAM pair)
+     - 
+     - 
+     - Release 1.1, first detailed routes
+   * - the same without the trunk's double-width rule
+     - ee3a939 (branch, not merged)
+     - detailed route, stopped in its first antenna round
+     - -0.058 (global route)
+     - -0.491
+     - +0.028
+     - 0
+     - 7 faults after the first round, same window
+     - 
+     - 
+     - Release 1.1, first detailed routes
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires
