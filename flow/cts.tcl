@@ -125,11 +125,9 @@ foreach gate $gates {
     set index 0
     foreach members $groups {
         lassign [centre $members] x y
-        # Bracketed names are taken as patterns by -clk_nets below
-        set name [string map {\\ "" [ _ ] _} "[$gate getName]_copy_$index"]
+        set name "[$gate getName]_copy_$index"
         if {$index == 0} {
             $gate setLocation $x $y
-            [[$gate findITerm GCLK] getNet] rename [string map {\\ "" [ _ ] _} "[$gate getName]_clock"]
         } else {
             set copy [clock_inst sg13g2_slgcp_1 $name $x $y]
             foreach pin {CLK GATE SCE} {
@@ -248,9 +246,20 @@ set root_net [odb::dbNet_create $block clock_root_net]
 build_taps $root_net $heads $depth clock_tap
 puts "CTS: root at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um, [expr {$tap_count - $local_count}] taps, $depth levels to the heads"
 
-# Fabric clock: the tree builder, 101 registers near the north edge
-clock_tree_synthesis -clk_nets fab_clk -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none -dont_use_dummy_load
+# Fabric clock: 101 registers near the north edge, a root at its pin and the same two levels of
+# taps. The tree builder's root drove 16 clusters, twice the fanout limit.
+set fabric_net [$block findNet fab_clk]
+set fabric_loads [lmap iterm [$fabric_net getITerms] {expr {[$iterm isInputSignal] ? [load_entry $iterm] : [continue]}}]
+set pin_box [[lindex [$fabric_net getBTerms] 0] getBBox]
+set fabric_root [clock_inst sg13g2_buf_8 clock_fabric_root \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+foreach load $fabric_loads {
+    [lindex $load 0] disconnect
+}
+[$fabric_root findITerm A] connect $fabric_net
+set fabric_root_net [odb::dbNet_create $block clock_fabric_root_net]
+[$fabric_root findITerm X] connect $fabric_root_net
+build_taps $fabric_root_net $fabric_loads 3 clock_fabric
 
 # Repeaters on the distribution wires. The buf_16 taps drive up to CLOCK_TRUNK_UM of Metal4 and
 # Metal5 within the slew bar, so the trunk is cut less often than the local nets.
