@@ -735,10 +735,10 @@ Every register is reached through the same sequence of stages:
      - a clock gate, or an sg13g2_buf_2 for free-running registers
      - the centre of its registers
    * - local buffer
-     - one buf_4 or buf_8
+     - one buffer, sized like a tap
      - the centre of the head's registers
    * - leaf buffers
-     - up to eight buf_4, each driving up to eight registers
+     - up to eight, each driving up to eight registers, sized like a tap
      - the centre of their registers
 
 Heads are made from the placement. The registers behind each clock gate are
@@ -771,8 +771,9 @@ many that its own latest register passes the latest one. The SRAM heads are
 left out of this step, so they keep their lead. This padding is the only
 deliberate skew between registers, and the spread bar counts it.
 
-The fabric clock has 101 registers near the north edge and is left to the
-tree builder.
+The fabric clock has 101 registers near the north edge. It gets a root
+buffer at its pin and the same two levels of taps, so its tree keeps the
+fanout limit too.
 
 Expected figures
 ----------------

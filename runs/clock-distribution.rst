@@ -119,7 +119,60 @@ overflow, setup at -0.068 ns (the worst path ends at
 costs a few tens of picoseconds there) and hold at the fast corner at
 -0.031 ns before the ECO stage.
 
-Not judged here: the figures after detailed routing and extraction, which
-are in the record of the release 1.1 run. Copies of the gates were checked
+Plan against build
+------------------
+
+The plan (Clock tree, Expected figures) was written before the layout run.
+The routed database of 1cbedc2, timed with the parasitics that the sign-off
+command extracted from it, compares as follows. Its route stopped at nine
+TopMetal1 markers on data nets (Release 1.1, first detailed routes), which
+do not touch the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - placement estimate
+     - routed and extracted
+   * - mean register insertion, slow corner
+     - about 2.4 ns
+     - 2.35 ns
+     - 1.95 ns
+   * - max minus min, slow corner
+     - about 0.5 ns
+     - 0.56 ns
+     - 0.44 ns
+   * - mean register insertion, fast corner
+     - about 1.3 ns
+     - 1.28 ns
+     - 0.86 ns
+   * - SRAM clock lead over the read registers
+     - about 0.5 ns
+     - 0.31 to 0.84 ns
+     - SRAM pins at 1.10 to 1.38 ns against registers from 1.79 ns
+   * - clock buffers
+     - about 3,400, almost all buf_2 and buf_4
+     - 
+     - 3,512: 880 buf_2, 711 buf_4, 1,722 buf_8, 199 buf_16
+   * - copies of clock gates
+     - 330
+     - 330
+     - 330
+   * - clock power
+     - about 25 mW
+     - 23.4 mW (estimate)
+     - 23.0 mW (sign-off, sustained workload)
+
+The extracted tree is faster than the estimate by about 0.4 ns, because the
+placement estimate times every clock wire with the mean of Metal4 and Metal5
+and the routes of the short local nets are shorter than their Steiner
+estimate. The buffer sizes differ from the plan's wording: leaf groups of
+eight registers mostly span more than 100 um (half perimeter), so most leaf
+buffers came out as buf_8. The plan now says that leaves are sized like
+taps. The fabric clock's tree from the tree builder had a root with 16
+loads, over the fanout limit of 8 (the sign-off check ``electrical``), so
+the stage now builds it with its own taps as well (committed after this
+build). Copies of the gates were checked
 by the sign-off command's ``equiv`` and ``structure`` checks on trial 6's
 database (both passed) before the build.
