@@ -332,7 +332,8 @@ with the kit's Liberty figures.
        slowest edge in the tree so that the star nets are watched.
      - make clock-check and the sign-off check ``clocks`` on the routed
        database
-     - open until the routed run
+     - passes before the ECO stage: 102.1 ps at the register clock pins
+       at the typical corner (routed database of 1cbedc2)
    * - C2
      - The balancing rule read as "as many buffers as fit", which lifts
        every western head to the latest register and gives a mean of about
@@ -363,7 +364,8 @@ with the kit's Liberty figures.
      - The hold repair works at both corners, and most western macro pins
        lead by 0.8 ns. The plan now says so.
      - sign-off check ``slack`` (hold at both corners)
-     - open until the routed run
+     - open: before the ECO stage hold is +0.003 ns at the slow corner and
+       -0.011 ns at the fast corner, at input ports, not at the macros
    * - C5
      - Paths between the halves share only the root, so the clock derate
        costs about 0.23 ns and the window up to 0.45 ns more, against the
@@ -371,7 +373,7 @@ with the kit's Liberty figures.
      - medium
      - Stated in the plan. The repair stages hold setup on those paths.
      - sign-off check ``slack``
-     - open until the routed run
+     - open: -0.211 ns on 6 endpoints before the ECO stage
    * - C6
      - The useful skew on the rotation gates was dropped by an argument
        about depth, but it compensated the gate's lead over the registers
@@ -380,4 +382,6 @@ with the kit's Liberty figures.
      - The plan gives the reason from the new tree, and the paths are
        judged again on the global route.
      - global route timing report
-     - open until the global route
+     - judged: the worst global-route path ends at a rotation product
+       (-0.068 ns, then -0.017 ns with the TopMetal1 fix), which the ECO
+       stage can mend by sizing
