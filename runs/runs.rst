@@ -352,7 +352,7 @@ parasitics.
      - 
      - Release 1.1, first detailed routes
    * - the same without the trunk's double-width rule
-     - ee3a939 (branch, not merged)
+     - 1cbedc2 with the rule taken off in global_route.tcl (not committed)
      - detailed route, stopped in its first antenna round
      - -0.058 (global route)
      - -0.491
