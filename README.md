@@ -170,7 +170,7 @@ checks, `signoff run signoff/ofdmrx.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its gate (`make ci-place`), and `signoff run --early` and the floorplan
 check on the legalized global placement. The source checks and the flow run
-side by side; from a clean clone of commit a6b2a82 CI took 389 s.
+side by side; from a clean clone of commit efb8b6a CI took 376 s.
 
 | target | what it does |
 |---|---|
