@@ -35,8 +35,37 @@ round with the same kind of faults in the same window, so the rule is not
 the cause.
 
 Fix: the global route reduces TopMetal1 by 0.5 (commit 08a7986), so
-that the crossings spread over the column. The run that tests it is the
-next row of the run table.
+that the crossings spread over the column. On the same clock tree database
+the global route then had no overflow, setup at -0.017 ns and hold at
++0.035 ns, and the detailed route came out clean in 32 minutes::
 
-Not measured on this database: the ECO stage and everything after it. The
-picture is of the failed route (img/routed_1cbedc2.png).
+    Detailed route: 42 nets over the antenna ratio before round 1
+    Detailed route: 3 nets over the antenna ratio before round 2
+    Detailed route: 0 router markers, 0 nets over the antenna ratio
+    Detailed route: slow corner WNS -0.076 ns, TNS -0.104 ns; fast corner hold WNS -0.068 ns, TNS -0.371 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TopMetal1 at 0.15
+     - TopMetal1 at 0.5
+   * - global route setup, hold (ns)
+     - -0.068, -0.031
+     - -0.017, +0.035
+   * - markers after the first pass
+     - 4 to 13
+     - 0
+   * - guide iterations
+     - 18, 4 to 5 minutes each
+     - 9, a few seconds each
+   * - router markers at the end
+     - 9
+     - 0
+   * - detailed route time
+     - 2 h 15 min
+     - 32 min
+
+Not measured on these databases: the ECO stage and everything after it.
+The pictures are of the failed route (img/routed_1cbedc2.png) and of the
+clean one (img/routed_08a7986.png).

@@ -362,6 +362,17 @@ parasitics.
      - 
      - 
      - Release 1.1, first detailed routes
+   * - TopMetal1 counted at half its tracks
+     - 08a7986
+     - detailed route
+     - -0.076 (stage)
+     - -0.104
+     - -0.068 (stage)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 
+     - 
+     - Release 1.1, first detailed routes
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires
