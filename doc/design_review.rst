@@ -332,8 +332,8 @@ with the kit's Liberty figures.
        slowest edge in the tree so that the star nets are watched.
      - make clock-check and the sign-off check ``clocks`` on the routed
        database
-     - passes before the ECO stage: 102.1 ps at the register clock pins
-       at the typical corner (routed database of 1cbedc2)
+     - passes before the ECO stage: 112.1 ps at the register clock pins
+       at the typical corner (clean routed database of 08a7986)
    * - C2
      - The balancing rule read as "as many buffers as fit", which lifts
        every western head to the latest register and gives a mean of about
@@ -364,8 +364,8 @@ with the kit's Liberty figures.
      - The hold repair works at both corners, and most western macro pins
        lead by 0.8 ns. The plan now says so.
      - sign-off check ``slack`` (hold at both corners)
-     - open: before the ECO stage hold is +0.003 ns at the slow corner and
-       -0.011 ns at the fast corner, at input ports, not at the macros
+     - open: before the ECO stage hold misses by 0.004 ns on two input
+       port registers at the fast corner, and at no macro pin (08a7986)
    * - C5
      - Paths between the halves share only the root, so the clock derate
        costs about 0.23 ns and the window up to 0.45 ns more, against the
@@ -373,7 +373,7 @@ with the kit's Liberty figures.
      - medium
      - Stated in the plan. The repair stages hold setup on those paths.
      - sign-off check ``slack``
-     - open: -0.211 ns on 6 endpoints before the ECO stage
+     - open: -0.109 ns on 5 endpoints before the ECO stage (08a7986)
    * - C6
      - The useful skew on the rotation gates was dropped by an argument
        about depth, but it compensated the gate's lead over the registers

@@ -123,7 +123,7 @@ Plan against build
 ------------------
 
 The plan (Clock tree, Expected figures) was written before the layout run.
-The routed database of 1cbedc2, timed with the parasitics that the sign-off
+The first routed database (1cbedc2, whose route stopped at its gate), timed with the parasitics that the sign-off
 command extracted from it, compares as follows. Its route stopped at nine
 TopMetal1 markers on data nets (Release 1.1, first detailed routes), which
 do not touch the clock.
@@ -163,6 +163,10 @@ do not touch the clock.
      - about 25 mW
      - 23.4 mW (estimate)
      - 23.0 mW (sign-off, sustained workload)
+
+The clean route of 08a7986, on the same clock tree, gives 1.95 ns and
+0.40 ns, 23.0 mW of clock power and 81.8 mW in all
+(runs/clock_check_routed_08a7986.txt, runs/signoff_routed_08a7986.txt).
 
 The extracted tree is faster than the estimate by about 0.4 ns, because the
 placement estimate times every clock wire with the mean of Metal4 and Metal5

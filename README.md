@@ -24,10 +24,12 @@ PASS (runs/release-1.0.rst). The RTL is frozen at commit b90df52 (NUM_TAPS
 Release 1.1 is **in progress and not signed off**. It keeps the frozen RTL
 and the testbench, and changes the clock distribution, the tie cells, the
 shift-mode resets and the ECO stage's rerouting (Release 1.1 below). Its
-first build was judged on the clock tree and the global route, and its
+first build was judged on the clock tree and the global route. Its clean
 routed database (before the ECO stage) meets the clock and power targets by
-the sign-off command's own measurement. That route stopped at nine router
-markers, and the ECO stage and a whole sign-off run are still to come. The runs and their records are
+the sign-off command's own measurement. Setup and hold still miss by a few
+endpoints there, the fabric clock's root on that database drives 16 loads
+(fixed in the flow since), and the ECO stage and a whole sign-off run are
+still to come. The runs and their records are
 in runs/ (start with runs/runs.rst).
 
 ## Targets and results
@@ -75,17 +77,18 @@ stage. Its targets, each against release 1.0:
 
 | target | bar | release 1.0 | release 1.1 so far | from |
 |---|---|---|---|---|
-| core clock mean register insertion, slow corner | at most 2.5 ns | 4.24 ns | 1.95 ns | `make clock-check` on the hand-off SPEF (1.0), and on the routed database of 1cbedc2 before the ECO stage with the SPEF that `signoff run` extracted (1.1, runs/clock_check_routed_1cbedc2.txt) |
-| core clock register insertion, max minus min | at most 0.6 ns | 1.15 ns | 0.44 ns (1.79 to 2.23 ns) | as above |
-| clock power | at most 30 mW (goal in signoff/ofdmrx.toml) | 60.1 mW | 23.0 mW | `signoff run` (1.0), and `signoff run --only slack,clocks,power,goals,electrical` on the same routed database (1.1, runs/signoff_routed_1cbedc2.txt) |
-| total power | at most 95 mW (goal) | 119.8 mW | 81.7 mW | as above |
-| clock slew at register pins, typical corner | 150 ps | 106.6 ps | 102.1 ps | as above |
-| port registers from the mean arrival, slow corner | 500 ps | -301 to +360 ps | -135 to +85 ps | `make clock-check`, as in the first row |
-| setup slack, every corner | at least +0.058 ns | +0.058 ns | -0.211 ns on 6 endpoints before the ECO stage | `signoff run --only ...`, as above |
-| hold slack, every corner | at least +0.025 ns | +0.025 ns | -0.011 ns on 24 endpoints before the ECO stage | as above |
-| detailed route | no marker | 0 | 9 TopMetal1 markers over the middle SRAM pair; fix in the global route, run in progress | runs/release-1.1-route.rst |
+| core clock mean register insertion, slow corner | at most 2.5 ns | 4.24 ns | 1.95 ns | `make clock-check` on the hand-off SPEF (1.0), and on the clean routed database of 08a7986 before the ECO stage with the SPEF that `signoff run` extracted (1.1, runs/clock_check_routed_08a7986.txt) |
+| core clock register insertion, max minus min | at most 0.6 ns | 1.15 ns | 0.40 ns (1.79 to 2.19 ns) | as above |
+| clock power | at most 30 mW (goal in signoff/ofdmrx.toml) | 60.1 mW | 23.0 mW | `signoff run` (1.0), and `signoff run --only slack,clocks,power,goals,electrical,routing,antenna` on the same routed database (1.1, runs/signoff_routed_08a7986.txt) |
+| total power | at most 95 mW (goal) | 119.8 mW | 81.8 mW | as above |
+| clock slew at register pins, typical corner | 150 ps | 106.6 ps | 112.1 ps | as above |
+| port registers from the mean arrival, slow corner | 500 ps | -301 to +360 ps | -122 to +77 ps | `make clock-check`, as in the first row |
+| setup slack, every corner | at least +0.058 ns | +0.058 ns | -0.109 ns on 5 endpoints before the ECO stage | `signoff run --only ...`, as above |
+| hold slack, every corner | at least +0.025 ns | +0.025 ns | -0.004 ns on 2 endpoints before the ECO stage | as above |
+| routing and antennas | clean | 0 markers, 0 opens and shorts, 0 antenna nets | the same, before the ECO stage | as above, and runs/release-1.1-route.rst |
+| fanout on clock nets | at most 8 | passes | 16 at the fabric clock's root; the stage now builds that tree itself (checked on the clock tree stage only) | as above |
 | longest tie net to macro pins | short | 720 um (228 of 240 over 80 um) | 75 um (none over 80 um) | bounding box of the tie nets, final.odb of 1.0 and grt.odb of 1.1 |
-| clock buffers | | 4,658 buf_16 | about 3,500, almost all buf_2 and buf_4, and 330 copies of clock gates | clock tree stage report |
+| clock buffers | | 4,658 buf_16 | 3,512 (880 buf_2, 711 buf_4, 1,722 buf_8, 199 buf_16) and 330 copies of clock gates | the first routed database of 1.1 (runs/clock-distribution.rst) |
 
 ## Release 1.0
 
