@@ -29,8 +29,8 @@ routed database (before the ECO stage) meets the clock and power targets by
 the sign-off command's own measurement. Setup and hold still miss by a few
 endpoints there, the fabric clock's root on that database drives 16 loads
 (fixed in the flow since), and the ECO stage and a whole sign-off run are
-still to come. The runs and their records are
-in runs/ (start with runs/runs.rst).
+still to come. The runs and their records are in runs/ (start with
+runs/runs.rst).
 
 ## Targets and results
 
@@ -122,10 +122,26 @@ estimates).
 
 ## Open items
 
-Release 1.1 is not signed off: its routed database, ECO and sign-off run
-are still to come, and after them a clean `make signoff`,
-`signoff run --record` and `signoff run --release`. Weaknesses that stand in
-release 1.0's database:
+Release 1.1 is not signed off. Open, in order:
+
+- A build of the current flow to the end. The database that was measured
+  (08a7986) was routed before the fabric clock got its own taps, so the
+  clock tree stage and everything after it run again. Then the ECO stage,
+  whose margins (+0.07 ns setup, +0.035 ns hold) keep the slack above
+  release 1.0's, the GDS, the views, and a clean `make signoff`,
+  `signoff run --record` and `signoff run --release`.
+- The integration notes and the committed views still describe release
+  1.0. Clock insertion, port-register spread and the models' input hold of
+  release 1.1 go there with its views.
+- The clock gate copies add enables that cross the middle SRAM pair on
+  TopMetal1. With the global route counting TopMetal1 at half its tracks the
+  detailed route is clean, but the copies are not yet placed with the
+  macro column in mind (runs/release-1.1-route.rst).
+- The clock tree stage's results depend on the thread count (on 4 threads
+  the same placement gave 2.44 ns and 0.60 ns on the placement estimate,
+  against 2.35 and 0.56 ns on 8), so builds keep NUM_THREADS at 8.
+
+Weaknesses that stand in release 1.0's database:
 
 - Shared tie cells were grouped by the centre of their loads' instances, so
   a tie that holds SRAM test pins serves pins up to 768 um apart along the
