@@ -137,9 +137,12 @@ Release 1.1 is not signed off. Open, in order:
   TopMetal1. With the global route counting TopMetal1 at half its tracks the
   detailed route is clean, but the copies are not yet placed with the
   macro column in mind (runs/release-1.1-route.rst).
-- The clock tree stage's results depend on the thread count (on 4 threads
-  the same placement gave 2.44 ns and 0.60 ns on the placement estimate,
-  against 2.35 and 0.56 ns on 8), so builds keep NUM_THREADS at 8.
+- The current clock tree stage, run once on 4 threads on the same
+  placement, gave 2.44 ns and 0.60 ns on the placement estimate, against
+  2.35 and 0.56 ns for the build's stage on 8 threads. The two runs differ
+  in the thread count and in the fabric clock's tree, and which of them
+  moved the core clock figures was not found. The spread is then at its
+  bar on the estimate (the routes came out 0.16 ns tighter so far).
 
 Weaknesses that stand in release 1.0's database:
 
