@@ -559,6 +559,7 @@ proc count_markers {file} {
 read_db $build/route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $kit(min_signal_layer)-$top_layer -clock $kit(min_signal_layer)-$top_layer
+source [file join $flow_dir route_capacity.tcl]
 load_timing $build/route.odb $build/eco_before
 puts "ECO: timed on extracted parasitics at [elapsed]"
 report_figures before

@@ -10,17 +10,7 @@ set block [ord::get_db_block]
 # Layers: TopMetal2 belongs to the chip
 set_routing_layers -signal $kit(min_signal_layer)-$::env(MAX_ROUTING_LAYER) -clock $kit(min_signal_layer)-$::env(MAX_ROUTING_LAYER)
 
-# Capacity held back per layer, as routing on this kit has needed it: the pin layer and the rails'
-# neighbours most, the upper layers little
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-# TopMetal1 tracks lie 2.28 um apart, but a minimum wire and its spacing take 3.28 um, so no two
-# neighbouring tracks can both carry a wire. Counted at full capacity, the nets crossing the middle
-# SRAM pair north to south were packed into a 60 um window over the macros, where the detailed
-# router left nine shorts and spacing faults.
-set_global_routing_layer_adjustment TopMetal1 0.5
+source [file join [file dirname [info script]] route_capacity.tcl]
 
 # Non-default rules come off every net but the clock trunk. With the tree builder's rules on
 # all its nets, the router spent three rounds of 50 congestion iterations on the clock nets
@@ -34,6 +24,7 @@ foreach net [$block getNets] {
 
 set reports $build/reports
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+check_gcell_grid $block $gcell
 
 # Timing on the routes' parasitics: setup first, then hold at the fast corner, and the moved
 # cells' nets routed again
