@@ -69,3 +69,50 @@ the global route then had no overflow, setup at -0.017 ns and hold at
 Not measured on these databases: the ECO stage and everything after it.
 The pictures are of the failed route (img/routed_1cbedc2.png) and of the
 clean one (img/routed_08a7986.png).
+
+
+The clean build
+---------------
+
+The clean build of 3219469 (the current clock stage, which also builds the
+fabric clock's taps) reached the same global route with no overflow, and
+the detailed route stopped at its gate again, after 40 minutes::
+
+    Detailed route: 43 router markers on 5 nets, routed again: _043042_ net12800 net12863 net3081 net7852
+    Detailed route: 44 router markers, 0 nets over the antenna ratio
+    Error: detail_route.tcl, 98 Detailed route: 44 router markers and 0 antenna nets are left
+
+Every marker is a short or a spacing fault on Metal4 over the middle pair
+(route_markers_3219469.txt), where the router had run the five nets through
+the macros against their obstructions and supply pins. All five cross the
+pair from north to south, and the global route had put two of them
+(``_043042_`` at x = 1,915.2 um and ``net8847`` beside ``net3081`` at
+2,066.4 um) in GCell columns with no usable TopMetal1 track. A supply strap
+pair covers 8.4 um, and with a wire's half width and its spacing on both
+sides no wire centre may lie within 13.3 um. With GCells of 7.2 um, 11 of
+the 109 columns over the pair have no legal track at all, 16 have one wire
+and 82 have two. The global router takes off only the tracks under the
+straps, so it counted such a column as one free wire, like every other.
+Over the macros Metal5 is blocked, so a net cannot jog out of the column
+there. The clean route of 08a7986 had two crossings in such columns as
+well, and the router had found room beside them by chance.
+
+Fix: flow/route_capacity.tcl finds every TopMetal1 column without a legal
+track from the straps and the track grid, and gives it no capacity (40
+columns on the die). The ECO stage reads the same file for its incremental
+routes. On the same clock tree database the global route then had no
+overflow, 55 crossings of the pair, none of them in such a column, and
+setup at -0.167 ns against -0.162 ns.
+
+Note that the global router scales the first and last GCell of a region
+adjustment by one minus the adjustment, so an adjustment of 1.0 on a
+single column changes nothing. Each region therefore reaches half a GCell
+into both neighbours, which keep their capacity.
+
+The detailed route of 8ce0bae on that global route came out clean in
+27 minutes::
+
+    Detailed route: 38 nets over the antenna ratio before round 1
+    Detailed route: 3 nets over the antenna ratio before round 2
+    Detailed route: 0 router markers, 0 nets over the antenna ratio
+    Detailed route: slow corner WNS -0.024 ns, TNS -0.024 ns; fast corner hold WNS -0.139 ns, TNS -1.588 ns
