@@ -16,6 +16,9 @@ set reports $build/reports
 file mkdir $reports
 set hold_margin [env_or ECO_HOLD_MARGIN 0.025]
 set ::setup_margin [env_or ECO_SETUP_MARGIN 0.05]
+# Slack that the stage must reach in every scene before it stops, below the margins it repairs to
+set ::setup_floor [env_or ECO_SETUP_FLOOR 0.0]
+set ::hold_floor [env_or ECO_HOLD_FLOOR 0.0]
 set rounds [env_or ECO_ROUNDS 2]
 set top_layer [env_or MAX_ROUTING_LAYER $kit(max_signal_layer)]
 set ::eco_modes {func shift}
@@ -181,7 +184,7 @@ proc hold_endpoints_in {scene} {
 
 proc hold_met {} {
     foreach scene $::eco_scenes {
-        if {[scene_slack $scene min] < 0.0} {
+        if {[scene_slack $scene min] < $::hold_floor} {
             return 0
         }
     }
@@ -190,7 +193,7 @@ proc hold_met {} {
 
 proc setup_met {} {
     foreach scene $::eco_scenes {
-        if {[scene_slack $scene max] < 0.0} {
+        if {[scene_slack $scene max] < $::setup_floor} {
             return 0
         }
     }
@@ -202,7 +205,7 @@ proc setup_met {} {
 proc mend_hold {margin} {
     set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set mended 0
-    dict for {name pin} [hold_endpoints 0.0] {
+    dict for {name pin} [hold_endpoints $::hold_floor] {
         if {[get_property $pin is_port]} {
             puts "Warning: ECO: hold at output $name is left to the port budget"
             continue
@@ -249,10 +252,10 @@ proc mend_setup {} {
     set done [dict create]
     foreach scene $::eco_scenes {
         foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000 \
-                              -endpoint_path_count 1 -slack_max 0.0] {
+                              -endpoint_path_count 1 -slack_max $::setup_floor] {
             set endpoint [get_property $path_end endpoint]
             set name [get_full_name $endpoint]
-            if {[get_property $path_end slack] >= 0.0 || [dict exists $done $name]} {
+            if {[get_property $path_end slack] >= $::setup_floor || [dict exists $done $name]} {
                 continue
             }
             dict set done $name 1
@@ -421,7 +424,7 @@ proc eco_round {round} {
     repair_timing -setup -setup_margin $::setup_margin -skip_buffering -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
     set hold_cells [rsz::hold_buffer_count]
-    for {set pass 1} {$pass <= 3 && [llength [dict keys [hold_endpoints 0.0]]]} {incr pass} {
+    for {set pass 1} {$pass <= 3 && [llength [dict keys [hold_endpoints $::hold_floor]]]} {incr pass} {
         mend_hold $hold_margin
     }
 
@@ -619,7 +622,10 @@ if {$routed} {
 }
 puts "ECO: $changed cells inserted or resized in $routed routed rounds; $markers router markers at [elapsed]"
 if {![hold_met]} {
-    puts "Warning: ECO: hold still fails on the extracted parasitics"
+    puts "Warning: ECO: hold is still below [format %.3f $::hold_floor] ns on the extracted parasitics"
+}
+if {![setup_met]} {
+    puts "Warning: ECO: setup is still below [format %.3f $::setup_floor] ns on the extracted parasitics"
 }
 if {![slew_met]} {
     puts "Warning: ECO: [dict size [slew_pins 0.0]] pins are over their transition limit on the extracted parasitics"

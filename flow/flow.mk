@@ -129,14 +129,19 @@ $(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES) flow
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     DRT_END_ITER=$(DRT_END_ITER)))
 
-# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics. The margins
-# sit 10 ps above the slack that release 1.0 signed off (+0.058 ns setup, +0.025 ns hold), which
-# each release must keep.
+# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics. The floors
+# are the slack that release 1.0 signed off (+0.058 ns setup, +0.025 ns hold), which each release
+# must keep, and the stage runs rounds until every scene reaches them. It repairs to margins about
+# 10 ps above the floors.
 ECO_HOLD_MARGIN ?= 0.035
 ECO_SETUP_MARGIN ?= 0.07
+ECO_HOLD_FLOOR ?= 0.025
+ECO_SETUP_FLOOR ?= 0.058
 ECO_ROUNDS ?= 3
 export ECO_HOLD_MARGIN
 export ECO_SETUP_MARGIN
+export ECO_HOLD_FLOOR
+export ECO_SETUP_FLOOR
 export ECO_ROUNDS
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export RCX_RULES
@@ -145,7 +150,8 @@ export RCX_RULES
 
 eco: $(BUILD)/eco.odb
 $(eval $(call openroad_stage,eco,eco,$(BUILD)/route.odb,$(SDC_FILES) flow/extract.tcl flow/route_capacity.tcl $(RCX_RULES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-    DRT_END_ITER=$(DRT_END_ITER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)))
+    DRT_END_ITER=$(DRT_END_ITER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_ROUNDS=$(ECO_ROUNDS)))
 
 finish: $(BUILD)/final.odb
 $(eval $(call openroad_stage,finish,final,$(BUILD)/eco.odb,$(SDC_FILES)))
