@@ -480,6 +480,13 @@ proc eco_round {round} {
             dict set nets [$net getName] $net
         }
     }
+    # The router also routes the clock trunk's non-default-rule nets again in every round, and reads
+    # their old wires back with a gap behind the tapered stub at the driver pin: on the clean build
+    # of 91d7feb clock_root_net and net11534 were left open with no router marker. Without a wire
+    # they are routed whole from their guides.
+    foreach net [rule_nets] {
+        dict set nets [$net getName] $net
+    }
     set destroyed 0
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
@@ -494,6 +501,10 @@ proc eco_round {round} {
     filler_placement $::kit(fill)
     global_connect
     return [llength $changed]
+}
+
+proc rule_nets {} {
+    lmap net [$::block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? $net : [continue]}}
 }
 
 proc drop_wires {nets} {
@@ -610,6 +621,7 @@ if {$routed} {
         filler_placement $kit(fill)
         check_placement -verbose
         global_connect
+        drop_wires [rule_nets]
         route_changes "antenna $round"
         set markers [count_markers $reports/eco_drt_violations.rpt]
         write_db $build/eco_routed.odb
