@@ -373,6 +373,39 @@ parasitics.
      - 
      - 
      - Release 1.1, first detailed routes
+   * - clean build of the current flow
+     - 3219469
+     - detailed route, stopped at its gate
+     - -0.162 (global route)
+     - -0.224
+     - +0.041 (global route)
+     - 0
+     - 44 router markers on 5 nets over the middle SRAM pair
+     - 
+     - 
+     - Release 1.1, first detailed routes (The clean build)
+   * - TopMetal1 columns between supply straps closed
+     - 8ce0bae
+     - ECO stage, one round
+     - +0.037 (ECO stage)
+     - 0
+     - +0.035 (ECO stage)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 
+     - 
+     - Release 1.1, first detailed routes (The clean build)
+   * - ECO stage stops at release 1.0's slack
+     - 91d7feb
+     - sign-off run
+     - +0.072 (ECO stage)
+     - 0
+     - +0.035 (ECO stage)
+     - 0
+     - 2 opens on the clock trunk (clock_root_net, net11534), DRC clean
+     - 
+     - 
+     - Release 1.1 run
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires
