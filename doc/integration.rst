@@ -10,12 +10,15 @@ edge. The function, ports and registers are given in the ofdmrx
 specification and the ofdmrx interface. These notes cover what the chip
 needs in order to place, power, time and set up the block.
 
-The figures below are read from the database of release 1.0, which
-``make signoff`` built from a clean clone of commit caaf90f, and from the
-runs on it that each table names (``make handoff``, ``make clock-check``,
-``make model-check-views``, ``make scan-check`` and the sign-off run). The
-pin map and the supply straps are the same as in every earlier routed
-database of the frozen outline.
+The figures below are read from the database of release 1.1, which
+``make signoff`` built in a clean clone of the repository (commit a19908c,
+whose flow is that of 76ed27a), and from the runs on it that each table
+names (``make handoff``, ``make clock-check``, ``make model-check-views``,
+``make scan-check`` and the sign-off run). The pin map and the supply
+straps are the same as in release 1.0 and in every earlier routed database
+of the frozen outline. Release 1.1 changes the clock distribution, so a
+chip that was balanced or timed against the views of release 1.0 must be
+timed again (see Clocks and resets and Port budgets).
 
 
 Outline
@@ -40,7 +43,7 @@ register at its pin. The positions are the centres of the pins along their
 edge, read from the database by ``make handoff`` (the pin map in the
 hand-off folder).
 
-.. list-table:: Pin map (release 1.0)
+.. list-table:: Pin map (releases 1.0 and 1.1)
    :header-rows: 1
 
    * - interface
@@ -111,7 +114,7 @@ The block has one supply pair, VDD and VSS, which also feeds the SRAM
 arrays. Its pins are the TopMetal1 straps of its grid, which run north to
 south over the whole core.
 
-.. list-table:: Supply straps (release 1.0)
+.. list-table:: Supply straps (releases 1.0 and 1.1)
    :header-rows: 1
 
    * - net
@@ -147,8 +150,9 @@ to drop TopVia2 at every crossing with a strap of the same net. Sign-off
 judged the static IR drop with the supply fed exactly there, assuming chip
 straps every 100 um for each net: VDD at y = 50, 150, ..., 1,550 um and VSS
 at y = 100, 200, ..., 1,600 um, that is 16 feed points on every strap and
-624 for each net. The drop was 0.16% (1.96 mV) against the limit of 3% per rail in the
-sign-off run of release 1.0, at the workload's 119.8 mW. With wider chip straps, or
+624 for each net. The drop was 0.13% (1.51 mV) against the limit of 3% per rail in the
+sign-off run of release 1.1, at the workload's 82.1 mW (release 1.0: 0.16% at
+119.8 mW). With wider chip straps, or
 straps that miss these rows, the drop inside the block grows. The chip's
 own drop down to the crossings adds to the block's, so the chip's budget
 must leave room for it.
@@ -178,28 +182,49 @@ the chip level. The block crosses between them only through its register
 handshake and synchronizers, and every crossing is bounded inside the block
 to one core period with no hold check.
 
-Each clock drives a tree inside the block. Its insertion delay, from the
-models' clock-tree arcs, is given below as earliest and latest sink (the
-SRAM clocks are the earliest, by design). The mean arrival at the core
-registers is 4.24 ns at the slow corner and 1.87 ns at the fast corner, and
-at the fabric registers 0.61 and 0.26 ns (``make clock-check`` on the
-database of release 1.0, with the hand-off's extracted parasitics).
+Each clock drives a tree inside the block. The core clock is distributed
+from a root buffer at its pin through taps of equal depth to a copy of each
+clock gate near its registers, so every register is the same number of
+stages down (the ofdmrx specification, Clock tree). The SRAM clock pins are
+heads of their own and are reached earlier than the registers, by design.
+The insertion delay from the models' clock-tree arcs is given below as
+earliest and latest sink.
 
-.. list-table:: Insertion delay, rising edge (models of release 1.0, ns)
+.. list-table:: Insertion delay, rising edge (models, ns)
    :header-rows: 1
 
    * - clock
+     - release
      - slow
      - typical
      - fast
    * - ``core_clk``
+     - 1.1
+     - 1.20 to 2.36
+     - 0.78 to 1.49
+     - 0.53 to 0.99
+   * - ``core_clk``
+     - 1.0
      - 3.21 to 4.87
      - 2.05 to 3.12
      - 1.43 to 2.17
    * - ``fab_clk``
+     - 1.1
+     - 0.43 to 0.49
+     - 0.27 to 0.30
+     - 0.18 to 0.21
+   * - ``fab_clk``
+     - 1.0
      - 0.46 to 0.49
      - 0.30 to 0.32
      - 0.21 to 0.22
+
+At the registers themselves (``make clock-check`` with the hand-off's
+extracted parasitics) the core clock arrives between 1.96 and 2.41 ns at
+the slow corner, with a mean of 2.13 ns, and between 0.86 and 1.01 ns at
+the fast corner. The fabric clock arrives at 0.50 and 0.21 ns on average.
+Release 1.0 had a mean of 4.24 ns and a spread of 1.15 ns on the core
+clock at the slow corner.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously
 and independently, and each is released inside the block through a
@@ -220,8 +245,12 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's pin registers,
 not from the clock pin. The chip must therefore clock the registers that
-talk to the block near that arrival (about 4.2 ns after ``core_clk`` at the
-slow corner, see above), or count the difference against the budget. An
+talk to the block near that arrival (about 2.1 ns after ``core_clk`` at the
+slow corner in release 1.1, see above), or count the difference against the
+budget. The pin registers of each core interface lie within 128 ps of that
+mean (``sc_*`` -70 to +61 ps, ``map_*`` -122 to -66 ps, ``llr_*`` -128 to
+-73 ps) and those of the AHB within 34 ps of the fabric mean, against -301
+to +360 ps in release 1.0. An
 input delay is the latest time after that edge at which the chip's data
 reaches the pin, and a minimum of 0 means it must not change before the
 edge. An output delay is the time the chip needs before the next edge. The
@@ -278,10 +307,50 @@ In func the resets are asynchronous and only bounded inside the block.
 
 When the chip is timed with the Liberty models instead, note that they
 leave out the block's 5% derate and its clock uncertainty. Against the
-block's own timing they are optimistic by up to 0.56 ns on input setup and
-0.29 ns on input hold at the slow corner (0.39 and 0.16 ns at the fast
+block's own timing they are optimistic by up to 0.43 ns on input setup and
+0.21 ns on input hold at the slow corner (0.33 and 0.12 ns at the fast
 corner), and by 5% on a clock to output (``make model-check-views`` on the
-database of release 1.0). The models are right only with propagated clocks, since OpenSTA takes the
+database of release 1.1). The models' own setup and hold at the pins, from
+``core_clk`` at the block's pin, are given below.
+
+.. list-table:: Input setup and hold of the models (ns, worst bit)
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - slow, 1.1
+     - fast, 1.1
+     - slow, 1.0
+     - fast, 1.0
+   * - ``sc_*``
+     - setup
+     - -0.93
+     - -0.42
+     - -2.56
+     - -1.25
+   * - ``sc_*``
+     - hold
+     - 1.21
+     - 0.52
+     - 3.16
+     - 1.45
+   * - ``map_*``
+     - setup
+     - -0.14
+     - -0.14
+     - -2.77
+     - -1.29
+   * - ``map_*``
+     - hold
+     - 0.46
+     - 0.24
+     - 3.02
+     - 1.39
+
+A negative setup means that the data may arrive after the clock edge at the
+pin, and the hold is the time after that edge during which the data must
+not change. With the earlier clock of release 1.1 the hold that the chip
+must give at ``sc_*`` fell from 3.16 to 1.21 ns at the slow corner. The models are right only with propagated clocks, since OpenSTA takes the
 block's insertion delay out of every arc of a model on an ideal clock. The
 comparison is in the run record Timing model check. The budgets above stay
 the binding requirement.
@@ -294,7 +363,7 @@ Every flop is a scan flop on one of nine chains, stitched after placement.
 Each chain stays on one clock, so no chain crosses between the clocks and no
 lockup latch is needed.
 
-.. list-table:: Scan chains (``make scan-check`` on the netlist of release 1.0)
+.. list-table:: Scan chains (``make scan-check`` on the netlist of release 1.1)
    :header-rows: 1
 
    * - chains
@@ -412,8 +481,8 @@ just built.
      - 1.32 V, -55 C
      - nominal - 12%
 
-The SDC files refer their budgets to ``u_delay.g_row[24].row[30]`` on the
-core clock and ``u_ahb.ahb_hrdata[21]`` on the fabric clock (release 1.0).
+The SDC files refer their budgets to ``u_chest1.product_q[0][18]`` on the
+core clock and ``u_ahb.address[9]`` on the fabric clock (release 1.1).
 A chip-level timer that does not read the block's insides should take the
 budgets from the Port budgets table instead.
 
@@ -462,7 +531,7 @@ What rests on estimates
 * The slow and fast parasitics are the nominal extraction with the
   capacitance scaled by 12%, as sign-off does for IHP. The wire resistance
   is not scaled.
-* The power of 119.8 mW comes from a simulation without cell delays, which
+* The power of 82.1 mW comes from a simulation without cell delays, which
   leaves out glitch power.
 * The SRAM views are the kit's. The macros are black boxes to DRC and LVS.
 * The flow and the models in views/ use the standard-cell Liberty of the

@@ -99,6 +99,40 @@ models' optimism against the block's own sign-off ("full - model") is as
 before: up to 0.56 ns on an input setup and 0.29 ns on an input hold at
 the slow corner.
 
+Release 1.1
+-----------
+
+``make signoff`` in a clean clone at a19908c (the build of 76ed27a) ran
+``make model-check-views`` on the release 1.1 database:
+
+::
+
+  corner  ports        arc            model   STA plain  STA full  full - model  bit diff ps  worst bit (full)     arcs
+  slow    sc_*         setup          -0.934  -0.934     -0.532    +0.403        0.0          sc_ant0_q[8] fall    102
+  slow    sc_*         hold           1.207   1.207      1.399     +0.192        0.0          sc_ant1_q[2] fall    102
+  slow    map_*        setup          -0.144  -0.144     0.288     +0.432        0.0          map_data[18] fall    70
+  slow    map_*        hold           0.457   0.457      0.670     +0.213        0.0          map_data[21] rise    70
+  slow    llr_*        clock_out_max  2.852   2.853      2.995     +0.143        1.2          llr_data[28] rise    108
+  slow    llr_*        clock_out_min  2.450   2.450      2.327     -0.122        1.2          llr_data[12] fall    108
+  slow    ahb_hrdata*  clock_out_max  1.273   1.274      1.337     +0.064        0.6          ahb_hrdata[16] rise  64
+  slow    ahb_hrdata*  clock_out_min  1.023   1.023      0.972     -0.051        0.6          ahb_hrdata[3] fall   64
+  fast    sc_*         setup          -0.422  -0.422     -0.102    +0.321        0.0          sc_ant0_q[8] rise    102
+  fast    sc_*         hold           0.523   0.523      0.634     +0.110        0.0          sc_ant1_q[2] fall    102
+  fast    map_*        setup          -0.144  -0.144     0.190     +0.334        0.0          map_data[18] fall    70
+  fast    map_*        hold           0.240   0.240      0.363     +0.123        0.0          map_data[29] fall    70
+  fast    llr_*        clock_out_max  1.205   1.206      1.266     +0.061        1.2          llr_data[28] rise    108
+  fast    llr_*        clock_out_min  1.073   1.073      1.020     -0.053        1.2          llr_data[22] fall    108
+  fast    ahb_hrdata*  clock_out_max  0.501   0.502      0.527     +0.026        0.6          ahb_hrdata[16] rise  64
+  fast    ahb_hrdata*  clock_out_min  0.418   0.419      0.398     -0.020        0.6          ahb_hrdata[3] fall   64
+  Model check: PASS, 24 rows, tolerance 5 ps against the block's timing without derates and uncertainty
+
+(The rows of the typical corner are left out here.) With the clock
+distribution of release 1.1 the models' input hold fell from 3.16 to
+1.21 ns on ``sc_*`` and from 3.02 to 0.46 ns on ``map_*`` at the slow
+corner, and the longest clock to output on ``llr_*`` from 4.78 to 2.85 ns.
+The optimism against the block's own sign-off is up to 0.43 ns on an input
+setup and 0.21 ns on an input hold at the slow corner.
+
 Differences and their cause
 ---------------------------
 
