@@ -180,3 +180,30 @@ the stage now builds it with its own taps as well (committed after this
 build). Copies of the gates were checked
 by the sign-off command's ``equiv`` and ``structure`` checks on trial 6's
 database (both passed) before the build.
+
+The release database
+--------------------
+
+The clean build of 76ed27a runs the current stage, with the fabric clock's
+own taps (root fanout 8), on the same placement. The stage's estimate was
+2.44 ns and 0.60 ns, the same figures as the 4-thread trial of that stage,
+and the log of the 8-thread build is identical to the trial's (374 heads
+padded with 954 buffers). On the final database with the hand-off SPEF
+``make clock-check`` gives:
+
+::
+
+  core_clk   registers  slow     13124    1.957    2.127    2.414
+  core_clk   registers  fast     13124    0.855    0.923    1.011
+  core_clk   A_CLK      slow         8    1.260    1.406    1.552
+  core_clk   B_CLK      slow         4    1.257    1.278    1.315
+  fab_clk    registers  slow       101    0.466    0.500    0.523
+  core_clk registers at the slow corner: mean 2.127 ns (bar 2.50), max minus min 0.457 ns (bar 0.60)
+
+The sign-off run gives 23.2 mW of clock power, 82.1 mW in all and 104.0 ps
+of clock slew. The mean is 0.18 ns above the route of 08a7986 (1.95 ns),
+which had the tree of the earlier stage. Against the plan the mean and the
+spread are within their bars with 0.37 ns and 0.14 ns to spare. The SRAM
+clock pins are reached at 1.26 to 1.55 ns, ahead of the earliest register
+(1.96 ns), as planned. Their lead over each macro's own read registers was
+not measured on this database.
