@@ -402,9 +402,20 @@ parasitics.
      - 0
      - +0.035 (ECO stage)
      - 0
-     - 2 opens on the clock trunk (clock_root_net, net11534), DRC clean
+     - 2 opens on the clock trunk (clock_root_net, net11534), DRC clean without the deck's extra rules
      - 
      - 
+     - Release 1.1 run
+   * - clock trunk routed whole in every ECO round
+     - 76ed27a
+     - sign-off run
+     - +0.072
+     - 0
+     - +0.035
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 91,226 placed
+     - 60.9%
      - Release 1.1 run
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
