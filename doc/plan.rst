@@ -580,6 +580,15 @@ Macros
   therefore closed on Metal4 and Metal5 over every macro and 2 um around it,
   so that crossing nets use TopMetal1 or go round through the channels.
 
+  Over the macros a crossing net must therefore stay on one TopMetal1
+  track from channel to channel. TopMetal1 tracks lie 2.28 um apart while a
+  wire and its spacing take 3.28 um, so the global route counts TopMetal1 at
+  half its tracks. A supply strap pair with the spacing on both sides
+  covers 13.3 um, and a 7.2 um GCell column between the two straps of a
+  pair has no track that a wire may use. The global route gives those
+  columns no TopMetal1 capacity (40 on the die, 11 of the 109 over the
+  middle pair).
+
   Each read-data register is placed in front of its SRAM pin, in the first
   row beyond the halo. The macro outputs may drive at most 64 fF, and a
   register pulled 230 um along the edge towards the logic it feeds was
@@ -882,10 +891,20 @@ limit is sized up. The resizer times the nets it has just changed by its
 own wire estimate, which was optimistic by up to 0.1 ns here, so it is
 never trusted for the last few picoseconds.
 
-On the database of release 1.0 (``make signoff`` from a clean clone of
-commit caaf90f) the stage took setup from -0.219 to +0.058 ns and hold at
-the fast corner from -0.060 to +0.025 ns, with 105 cells inserted or resized
-in two rounds.
+The stage runs rounds, at most three, until every scene has at least
++0.058 ns of setup slack and +0.025 ns of hold slack, the figures that
+release 1.0 signed off, and repairs to margins of +0.07 and +0.035 ns. On
+the database of release 1.0 (``make signoff`` from a clean clone of commit
+caaf90f) it took setup from -0.219 to +0.058 ns and hold at the fast corner
+from -0.060 to +0.025 ns, with 105 cells inserted or resized in two rounds.
+On that of release 1.1 it took setup from -0.067 to +0.072 ns and hold from
+-0.011 to +0.035 ns with 60 cells, in two rounds.
+
+The router gives no marker for an open net. The clock trunk's two nets with
+a non-default rule were routed again by the router in every ECO round, even
+unchanged, and were once left open behind the tapered stub at their
+driver. The stage therefore removes their wires before each of its routes,
+so that they are routed whole.
 
 
 Timing budget
