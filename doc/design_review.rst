@@ -255,7 +255,8 @@ below, which release 1.1 closes.
        to the last capture, and the scan check fails if either moves.
        Stuck-at faults on the reset pins are not covered by scan capture.
      - ``signoff run`` (sdc, constrained, crossings, exceptions, slack,
-       clocks) on the release 1.0 database, make scan-check, and the same
+       clocks) on the release 1.1 database (``make signoff`` at a19908c),
+       make scan-check there, and the same
        check on a bench copy that pulses ``core_rst_n`` mid-shift (fails)
      - fixed
    * - V2
@@ -278,7 +279,9 @@ below, which release 1.1 closes.
        extracts in a separate session, so the test is gone and only the
        changed nets are routed again. The round time is fixed cost (pin
        access and the first passes), not those nets.
-     - ECO reproduction with five resized buffers (runs/eco-reroute.rst)
+     - ECO reproduction with five resized buffers (runs/eco-reroute.rst),
+       and the ECO stage of release 1.1 (118 and 7 nets routed again in
+       its two rounds, 7 minutes each)
      - fixed
    * - V4
      - The plan gave pre-freeze figures for the macro rows and strips.

@@ -1055,7 +1055,9 @@ state of 13,489 of the 13,794 registers. The other 305 of its 43,619
 compare points (``u_demap.a_half_2`` and others, most of them bits of the
 estimators' and the derotator's product registers) are not proved. They
 rest on 20,000 random cycles of simulation, which found no difference, so
-for those registers the check is a simulation and not a proof.
+for those registers the check is a simulation and not a proof. On release
+1.1 the check left 307 points to simulation, with the same registers first
+in its list.
 
 Our own checks cover what the sign-off tool does not:
 

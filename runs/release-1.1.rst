@@ -64,7 +64,15 @@ whole from their guides. The run on 91d7feb was stopped before its
 Results
 -------
 
-The release run on the database of 76ed27a::
+``make signoff`` at a19908c rebuilt nothing and gave::
+
+    SIGNOFF PASS ofdmrx: 29 passed; not applicable: lock, frozen, levels, faults, record
+    figures: ... power_mw=82.115 period_ns=8.7 setup_slack_ns=0.072327 hold_slack_ns=0.035434 ...
+
+with every own check passing (make's exit status 0 after both halves). It
+took 69 minutes, and its DRC check with the deck's extra rules 68 of them
+(4,110 s, no marker). The release run beside it, started before the record
+was written, gave::
 
     SIGNOFF FAIL ofdmrx (not signed off): 29 passed; failed: record; not applicable: lock, frozen, levels, faults
     FAIL  record       13 of 17 items passed
