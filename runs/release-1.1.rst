@@ -84,7 +84,14 @@ was written, gave::
 
 Every check of the design passed. ``record`` compares the figures with
 runs/signoff.csv, which still held release 1.0's figures until the
-``--record`` run beside it wrote this database's.
+``--record`` run beside it wrote this database's. With that record
+committed (985f42b), ``signoff run --release -j 8`` on the same build took
+27 minutes and gave::
+
+    SIGNOFF PASS ofdmrx: 30 passed; not applicable: lock, frozen, levels, faults
+
+It leaves out the DRC deck's extra rules, as sign-off does at a release of
+over 10,000 cells. The plain run above has them.
 
 .. list-table::
    :header-rows: 1

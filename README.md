@@ -19,9 +19,9 @@ Release 1.1 (commit a19908c) is **signed off**. It keeps the frozen RTL
 frozen synthesis (doc/plan.rst, Floorplan), and changes the clock
 distribution, the tie cells of the SRAM test pins, the shift-mode resets and
 the ECO stage. `make signoff` in a clean clone gave SIGNOFF PASS at `ofdmrx` with no
-pending row and every own check passed. `signoff run --release` on the
-same build, started once the record was committed (985f42b), is in
-runs/release-1.1.rst. Every release 1.1
+pending row and every own check passed, and `signoff run --release` on the
+same build, once the record was committed (985f42b), gave SIGNOFF PASS with
+30 checks passed, the record's figures among them. Every release 1.1
 target is met (Targets and results below). On 8 threads the layout stages
 took 82 minutes and `make signoff` 69, of which the DRC check with the
 deck's extra rules ran 68 beside the other checks. They did not run as one
