@@ -88,6 +88,9 @@ rounds until the slack of release 1.0 is reached. The clock tree used 3,512
 buffers (880 buf_2, 711 buf_4, 1,722 buf_8, 199 buf_16) and 330 gate copies,
 against 4,658 buf_16 in release 1.0 (runs/clock-distribution.rst).
 
+To rebuild release 1.1, run `make signoff` in a clean clone of a19908c
+(the commits after it change only records and documents).
+
 For the chip, the earlier clock moves the hand-off views: the models'
 input hold at `sc_*` fell from 3.16 to 1.21 ns at the slow corner, and the
 longest clock to output on `llr_*` from 4.78 to 2.85 ns
