@@ -335,8 +335,8 @@ with the kit's Liberty figures.
        slowest edge in the tree so that the star nets are watched.
      - make clock-check and the sign-off check ``clocks`` on the routed
        database
-     - passes before the ECO stage: 112.1 ps at the register clock pins
-       at the typical corner (clean routed database of 08a7986)
+     - passes: 104.0 ps at the register clock pins at the typical corner
+       on the release 1.1 database (``make signoff`` at a19908c)
    * - C2
      - The balancing rule read as "as many buffers as fit", which lifts
        every western head to the latest register and gives a mean of about
@@ -367,8 +367,10 @@ with the kit's Liberty figures.
      - The hold repair works at both corners, and most western macro pins
        lead by 0.8 ns. The plan now says so.
      - sign-off check ``slack`` (hold at both corners)
-     - open: before the ECO stage hold misses by 0.004 ns on two input
-       port registers at the fast corner, and at no macro pin (08a7986)
+     - fixed: hold slack +0.035 ns fast and +0.145 ns slow on the release
+       1.1 database (``make signoff`` at a19908c); before the ECO stage of
+       08a7986 it missed by 0.004 ns on two input port registers at the
+       fast corner, and at no macro pin
    * - C5
      - Paths between the halves share only the root, so the clock derate
        costs about 0.23 ns and the window up to 0.45 ns more, against the
@@ -376,7 +378,9 @@ with the kit's Liberty figures.
      - medium
      - Stated in the plan. The repair stages hold setup on those paths.
      - sign-off check ``slack``
-     - open: -0.109 ns on 5 endpoints before the ECO stage (08a7986)
+     - fixed: setup slack +0.072 ns on the release 1.1 database
+       (``make signoff`` at a19908c), from -0.067 ns on the routed database
+       before the ECO stage
    * - C6
      - The useful skew on the rotation gates was dropped by an argument
        about depth, but it compensated the gate's lead over the registers
