@@ -268,8 +268,12 @@ below, which release 1.1 closes.
      - Macro pins are binned where the pin is, and the read registers move
        before the ties are shared. The placement stage reports the longest
        tie net.
-     - placement stage report (``Place: tie nets``)
-     - fixed in the flow, figures in the run record
+     - placement stage report (``Place: tie nets``), and ``make
+       tie-report`` on the release 1.1 database: tie nets to macro pins
+       108 um at most, 99 of 372 over 80 um, since each group spans a
+       40 um bin and its tie stands beyond the macro's halo
+     - fixed for the macro pins; one ``RESET_B`` tie net of 474 um stays
+       (README, weaknesses)
    * - V3
      - About 850 nets were routed again in every ECO round, which looked
        like DRT-1010 (wires the router cannot read back).

@@ -409,8 +409,9 @@ and so are the unused port-A read enable and the port-B write enable and
 write data of the two-port macros. ``A_DLY``, ``B_DLY`` and the functional byte masks are tied
 high. The ties are sg13g2_tielo and sg13g2_tiehi cells, each shared by at
 most eight pins within a 40 um bin, binned where each macro pin lies. In
-release 1.1 the longest tie net to macro pins spans 75 um (release 1.0 had
-nets up to 768 um, because the pins were binned at the macro's centre). No macro pin reaches a block port, so the chip
+the release 1.1 database the tie nets to macro pins span 63 um at the
+median and 108 um at most (``make tie-report``), against up to 767 um in
+release 1.0, whose pins were binned at the macro's centre. No macro pin reaches a block port, so the chip
 has no access to the macros' BIST, and scan does not cover the arrays.
 
 

@@ -77,3 +77,12 @@ clock-check: $(BUILD)/kit.tcl
 	    status=$$?; test -f $(CLOCK_REPORT) && cat $(CLOCK_REPORT); grep "^Error" $(BUILD)/logs/clock_report.log; \
 	    test $$status -eq 0 || grep -q "^Clock check: FAIL" $(BUILD)/logs/clock_report.log \
 	    || echo "Clock check: FAIL, the script stopped (see $(BUILD)/logs/clock_report.log)"; exit $$status
+
+# Tie net spans on the final database (a report, with no bar)
+TIE_ODB ?= $(BUILD)/final.odb
+.PHONY: tie-report
+
+tie-report: $(BUILD)/kit.tcl
+	@mkdir -p $(BUILD)/logs
+	TIE_ODB=$(TIE_ODB) $(OPENROAD_RUN) flow/tie_report.tcl > $(BUILD)/logs/tie_report.log 2>&1; \
+	    status=$$?; grep "^Tie report\|^Error" $(BUILD)/logs/tie_report.log; exit $$status

@@ -64,7 +64,7 @@ names its run.
 | clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | `signoff run` |
 | port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | `make clock-check` |
 | fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | `signoff run` |
-| longest tie net to macro pins | short | 720 um (228 of 240 over 80 um) | 75 um (none over 80 um) | bounding box of the tie nets (1.0: final.odb; 1.1: the placement, unchanged since) |
+| longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | `make tie-report` on each release's final.odb |
 | scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | `make scan-check` on final.v |
 | Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | `make result1` on final.v |
 | Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | `make port-table` on final.v |
@@ -145,6 +145,13 @@ Nothing of release 1.1 is open. These weaknesses stand:
 - The detailed router gives no marker for an open net, so the route and ECO
   stages' gates (router markers and antenna nets) do not see one. Opens are
   found only by the sign-off run (`routing`, `lvs`), as on 91d7feb.
+- One tie net to a standard cell is long: the `RESET_B` tie of
+  `u_symbuf.write_index[0]` spans 474 um on the release 1.1 database.
+  Global placement left the flop in the blocked gap between the middle
+  SRAM pair, where its tie was made, and legalization moved the flop north
+  of the pair and the tie east of it. It is a constant
+  net and passes every sign-off check. The other 2,232 such nets span
+  80 um at most (`make tie-report`).
 - The clock gate copies add enables that cross the middle SRAM pair on
   TopMetal1, and the copies are not placed with the macro column in mind.
   With the columns between supply straps closed, the crossings route clean
@@ -198,6 +205,7 @@ side by side; from a clean clone of commit 71755cc, with an empty HOME, CI took 
 | `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin map |
 | `make views` | checks the abstract and copies it and the Liberty models into views/ |
 | `make signoff` | layout to GDS and the hand-off views, then `signoff run` and the own checks side by side |
+| `make tie-report` | spans of the tie nets on build/ofdmrx/final.odb, to macro pins and to standard cells |
 | `make own-checks` | scan shift, four-state, Result 1, port table, latency, clock and timing-model checks |
 
 The build folder is `build/`, and every stage starts again only when the
