@@ -1062,8 +1062,8 @@ in its list.
 Our own checks cover what the sign-off tool does not:
 
 * ``make xcheck``, a four-state Icarus run from reset of the RTL (as Yosys
-  reads it) and of the IHP netlist, in which no output is X or Z once reset
-  has acted,
+  reads it) and of the IHP netlists before and after layout (synth.v and
+  final.v), in which no output is X or Z once reset has acted,
 * ``make result1``, the sky130 and IHP netlists on the workload, every output
   pin compared at every core cycle, idle cycles included,
 * ``make port-table``, the table of every memory and clock-gate instance of

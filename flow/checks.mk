@@ -8,16 +8,19 @@ SKY130_OUT ?= build/sky130
 CHECKS_OUT ?= build/checks
 # Both port results are taken on the routed netlist, which the finish stage writes beside final.odb
 IHP_NETLIST ?= $(BUILD)/final.v
-XCHECK_NETLIST ?= $(BUILD)/synth.v
+XCHECK_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 SKY130_NETLIST ?= $(SKY130_OUT)/synth.v
 # Verilator threads for result1, split between the two builds
 CHECK_JOBS ?= 4
 
 .PHONY: xcheck result1 port-table
 
-# Four-state idle and register access, RTL and IHP netlist
-xcheck: $(XCHECK_NETLIST)
-	$(PYTHON) scripts/xcheck.py --netlist $(XCHECK_NETLIST) --out $(CHECKS_OUT)/xcheck
+# Four-state idle and register access, RTL and the IHP netlists before and after layout
+xcheck: $(XCHECK_NETLISTS)
+	@status=0; \
+	for netlist in $(XCHECK_NETLISTS); do \
+	    $(PYTHON) scripts/xcheck.py --netlist $$netlist --out $(CHECKS_OUT)/xcheck_$$(basename $$netlist .v) || status=1; \
+	done; exit $$status
 
 # Result 1: both netlists, same workload, every output pin every core cycle. The routed netlist has
 # its chains stitched, so in functional mode scan_out shows the last flop of each chain, where the
