@@ -298,7 +298,8 @@ below, which release 1.1 closes.
        ``make signoff``; the clean run took 5 h 28 min on 8 threads.
      - low
      - The README gives the clean run's time and names the run.
-     - README
+     - README, and the whole clean run of release 1.1 (``make signoff`` in
+       a clean clone of 7796817, 2 h 17 min on 8 threads)
      - fixed
    * - V6
      - 305 of 43,619 compare points of the ``rtl`` check rest on 20,000

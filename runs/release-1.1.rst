@@ -141,7 +141,7 @@ over 10,000 cells. The plain run above has them.
 
 The clock and power figures are ``signoff run``'s, the arrivals and the
 port registers ``make clock-check``'s with the hand-off SPEF. The own checks
-of ``make signoff`` all passed on the final netlist:
+of ``make signoff`` all passed:
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,60 @@ of ``make signoff`` all passed on the final netlist:
 
 The layout of the release database is in img/routed_76ed27a.png, drawn from
 its final DEF.
+
+The whole clean run
+-------------------
+
+Since the build above stopped three times, ``make signoff`` was run once
+more as one command, in a clean clone of 7796817 (layout sources of
+a19908c) with ``build/`` empty, on 8 threads. It rebuilt the released
+database exactly. The final netlist, the views and the parasitics' bodies
+equal those of the build above, and the GDS differs only in its dates. Every
+layout stage's report lines are the same, down to the ECO stage's 60
+cells in two rounds.
+
+::
+
+    SIGNOFF PASS ofdmrx: 30 passed; not applicable: lock, frozen, levels, faults
+    figures: ... power_mw=82.115 period_ns=8.7 setup_slack_ns=0.072327 hold_slack_ns=0.035434 ...
+    make signoff exit 0 Fri Dec 25 14:45:20 UTC 2026 elapsed 8213 s
+
+``record`` now passes, as runs/signoff.csv holds this database's figures.
+Every own check passed. The run took 2 h 17 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - synthesis, floorplan, scan, power grid, global placement
+     - 2
+   * - placement with repair
+     - 21
+   * - clock tree
+     - 4
+   * - global route
+     - 3
+   * - detailed route
+     - 30
+   * - ECO stage, two rounds
+     - 19
+   * - finish, GDS and hand-off views
+     - 4
+   * - ``signoff run`` and the own checks side by side
+     - 54
+
+The longest check was ``drc`` with the deck's extra rules (3,252 s).
+
+Two things were found in the records while this run went on. The README
+gave the longest tie net to macro pins as 75 um with none over 80 um, a
+figure with no run behind it. ``make tie-report`` (new, on final.odb) gives
+108 um, 99 of 372 nets over 80 um and a median of 63 um, since each group
+spans a 40 um bin and its tie stands beyond the macro's halo. It also shows
+one tie net to a standard cell of 474 um, the ``RESET_B`` tie of
+``u_symbuf.write_index[0]``, which global placement left in the blocked
+gap between the middle SRAM pair. The four-state check read only synth.v,
+so ``make xcheck`` now runs on final.v too, and passed there (453 core and
+197 fabric cycles). With the output buffer of ``irq`` cut from its port
+in a copy of final.v, it failed (``XCHECK UNKNOWN irq = z``).
+

@@ -417,6 +417,17 @@ parasitics.
      - 91,226 placed
      - 60.9%
      - Release 1.1 run
+   * - one uninterrupted ``make signoff`` in a clean clone, 2 h 17 min
+     - 7796817
+     - sign-off run
+     - +0.072
+     - 0
+     - +0.035
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 91,226 placed
+     - 60.9%
+     - Release 1.1 run (The whole clean run)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires

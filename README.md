@@ -22,12 +22,14 @@ the ECO stage. `make signoff` in a clean clone gave SIGNOFF PASS at `ofdmrx` wit
 pending row and every own check passed, and `signoff run --release` on the
 same build, once the record was committed (985f42b), gave SIGNOFF PASS with
 30 checks passed, the record's figures among them. Every release 1.1
-target is met (Targets and results below). On 8 threads the layout stages
-took 82 minutes and `make signoff` 69, of which the DRC check with the
-deck's extra rules ran 68 beside the other checks. They did not run as one
-command, since the build stopped three times for the fixes listed in
-runs/release-1.1.rst. The runs and their records are in runs/
-(start with runs/runs.rst, and runs/release-1.1.rst for this release).
+target is met (Targets and results below). A whole `make signoff` from a
+clean clone of 7796817, run as one command on 8 threads, took 2 h 17 min
+(83 minutes of layout to the hand-off views, then 54 of sign-off and own
+checks, the longest of them the DRC deck's extra rules). It gave SIGNOFF
+PASS with 30 checks passed and rebuilt the released database exactly
+(runs/release-1.1.rst, The whole clean run). The runs and their records are
+in runs/ (start with runs/runs.rst, and runs/release-1.1.rst for this
+release).
 
 Release 1.0 (commit caaf90f) was signed off: `make signoff` in a clean
 clone gave SIGNOFF PASS with no open item, every own check passed, and
@@ -88,8 +90,10 @@ rounds until the slack of release 1.0 is reached. The clock tree used 3,512
 buffers (880 buf_2, 711 buf_4, 1,722 buf_8, 199 buf_16) and 330 gate copies,
 against 4,658 buf_16 in release 1.0 (runs/clock-distribution.rst).
 
-To rebuild release 1.1, run `make signoff` in a clean clone of a19908c
-(the commits after it change only records and documents).
+To rebuild release 1.1, run `make signoff` in a clean clone of a19908c.
+The commits after it, up to the one of this README, change records,
+documents and the own checks (the tie report, and the four-state check on
+the routed netlist as well), not the layout.
 
 For the chip, the earlier clock moves the hand-off views: the models'
 input hold at `sc_*` fell from 3.16 to 1.21 ns at the slow corner, and the
