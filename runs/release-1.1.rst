@@ -186,7 +186,9 @@ cells in two rounds.
     make signoff exit 0 Fri Dec 25 14:45:20 UTC 2026 elapsed 8213 s
 
 ``record`` now passes, as runs/signoff.csv holds this database's figures.
-Every own check passed. The run took 2 h 17 min:
+Every own check passed. ``signoff run --release -j 8`` on the same build
+then gave ``SIGNOFF PASS ofdmrx: 30 passed`` in 23 minutes. The run took
+2 h 17 min:
 
 .. list-table::
    :header-rows: 1
