@@ -196,7 +196,7 @@ checks, `signoff run signoff/ofdmrx.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its gate (`make ci-place`), and `signoff run --early` and the floorplan
 check on the legalized global placement. The source checks and the flow run
-side by side; from a clean clone of commit 71755cc, with an empty HOME, CI took 378 s.
+side by side; from a clean clone of commit 4516150, with an empty HOME, CI took 366 s.
 
 | target | what it does |
 |---|---|
