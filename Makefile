@@ -60,6 +60,6 @@ signoff-command:
 
 own-checks:
 	@status=0; \
-	for check in scan-check xcheck result1 port-table latency-check clock-check model-check-views; do \
+	for check in scan-check xcheck result1 port-table latency-check clock-check model-check-views spare-report; do \
 	    $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status

@@ -397,3 +397,173 @@ with the kit's Liberty figures.
      - judged: the worst global-route path ends at a rotation product
        (-0.068 ns, then -0.017 ns with the TopMetal1 fix), which the ECO
        stage can mend by sizing
+
+
+Spare cell and ECO plan review
+==============================
+
+Release 1.2 adds spare cells to the placement, and ECO 1 is the first
+metal-only change on them, so the plan for both was reviewed before any
+work by a reader who had only the requirements and the plan. The rows
+E1 to E5 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The changed registers are the fabric read-data flops of STATE bits
+       4 to 2. In the resynthesized netlist each one's fan-in is the whole
+       read multiplexer of its bit, about 40 gates on cells that no
+       cluster holds, so copying the cones needs about 120 cells against
+       about 23 within reach, and removing the old cones removes cells.
+     - high
+     - The change is designed by hand as the smallest logic on existing
+       nets: each bit becomes "STATE selected ? count bit : old bit" ahead
+       of the flop's hold gate. The resynthesized netlist is only the
+       reference of ``equiv``, and nothing is swept.
+     - sign-off checks ``equiv`` and ``frozen`` of the ECO configuration,
+       and the spare report's list of used spares
+     - ECO1_E1
+   * - E2
+     - A plain detailed route after the change rips up neighbours and
+       clock wires as well, and fixed wires or dont_touch do not stop it.
+       The ``frozen`` check of the clock tree compares cells, places and
+       sinks, so a rerouted trunk would pass unseen.
+     - high
+     - The ECO stage routes only the nets whose pins changed and keeps
+       every other net's wiring, and checks that itself. The [frozen]
+       table names every layer and via that the change leaves alone.
+     - sign-off check ``frozen`` (``layers``, ``clock_tree``) and the ECO
+       record
+     - ECO1_E2
+   * - E3
+     - The ECO configuration must include the locked limits of its own
+       name, and the lock held only the limits of ``ofdmrx``.
+     - high
+     - The lock holds ``ofdmrx_eco1.limits.toml`` with the same limits,
+       and ``signoff/ofdmrx_eco1.toml`` includes it.
+     - sign-off check ``lock`` of the ECO configuration, in CI
+     - ECO1_E3
+   * - E4
+     - With one row of clusters in a 330 um channel, a point on a pin edge
+       midway between two clusters is 290 um or more away, and the best
+       plain 250 um grid reaches about 310 um with 60 clusters. The plan
+       also counted 13 cells a cluster without ties.
+     - medium
+     - Clusters are placed region by region with two rows in each channel,
+       and a node in a halo moves to the nearest free row point
+       (doc/plan.rst, Spare cells).
+     - ``make spare-report`` on the final database
+     - SPARE_E4
+   * - E5
+     - A dont_touch spare flop stops the tree builder (ODB-0370), an hour
+       into ``make signoff``, and CI stops before the tree.
+     - medium
+     - dont_touch on the spare gates and ties only. The flop is FIXED with
+       every input tied, so the tree does not see it.
+     - the clock tree stage of the release 1.2 build, and the spare report
+     - SPARE_E5
+
+The plan in doc/plan.rst departs from that review's figures in the cluster
+count (71 rather than about 80), the ties (four a cluster, one of them a
+tie high), the diode's pin on a tie, FIXED spares from the start, and the
+design's ties shared again after legalization. A second reader who had no
+part in it was given only the requirements and the plan, worked cases
+through the departures and reported the faults P1 to P8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 6 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A change cannot use the spare flop within the limits. Its clock is
+       tied, and every leaf and local buffer of the tree already drives
+       eight loads, so the flop would be a ninth load, and a buf_4 fed
+       from a tap puts it one stage short of the tree's window. Once wired
+       it is no longer a tied spare, so the scan check fails unless the
+       change also stitches it.
+     - medium
+     - None in release 1.2. The plan keeps the spare flops off the tree
+       and the chains, and a change that uses one must state what it does
+       to the tree's load and to scan. ECO 1 uses no flop.
+     - the spare report (used spares) and the ECO record
+     - stated
+   * - P2
+     - 71 flops with a tied clock leave their D, SCD, SCE and RESET_B
+       checks without a clock, which an unconstrained-endpoint check could
+       fail.
+     - medium
+     - None needed: the inputs are constants, and the sign-off check
+       ``constrained`` passes with the spares in place.
+     - ``signoff run --early`` on a placement with the spares, and the
+       whole sign-off run
+     - SPARE_P2
+   * - P3
+     - The grid's true worst point is 219.96 um from its node (the east
+       strip's north-east corner), not the sampled 218.6 um, and a cluster
+       of 28.80 x 7.56 um takes 18 um of the 30 um margin. Spares placed
+       but not fixed could move in legalization.
+     - medium
+     - Every spare is FIXED on legal sites where it is made, centred on
+       its node, and the spare report measures the final database.
+     - ``make spare-report``
+     - SPARE_P3
+   * - P4
+     - The plan did not say how a metal-only change is closed. The timing
+       ECO stage resizes and inserts cells, which changes base layers, the
+       clusters hold no delay cell for a hold miss, and a dont_touch spare
+       cannot be connected (ODB-0369).
+     - medium
+     - The metal-only stage clears dont_touch only on the spares it uses
+       and sizes or inserts nothing. A delay cell was not added to the
+       cluster, whose contents the architecture fixes. A hold miss on a
+       new path would be mended with spares or by the route.
+     - the ECO stage's own checks and the sign-off check ``slack`` of the
+       ECO configuration
+     - ECO1_P4
+   * - P5
+     - A cluster had no constant 1, which a used flop without reset needs
+       on ``RESET_B``.
+     - low
+     - The last of the four ties is a tie high.
+     - ``make spare-report`` (cluster contents)
+     - SPARE_P5
+   * - P6
+     - The spare flop is protected only by FIXED. A dead-logic clean-up
+       would remove it, since its outputs are open.
+     - low
+     - None. The flow runs no dead-logic removal, and the spare report
+       fails on a missing spare.
+     - ``make spare-report``
+     - SPARE_P6
+   * - P7
+     - Tie sharing after legalization collects ties by master, and the
+       spare ties have the same masters, so spare pins could land on
+       design ties and the reverse.
+     - low
+     - Spare instances carry the prefix ``spare_``, and tie sharing skips
+       them by name.
+     - ``make spare-report`` (every unused input on its own cluster's tie)
+     - SPARE_P7
+   * - P8
+     - The plan's case against a plain 250 um grid did not reproduce: with
+       nodes at 125 + 250k um the slot 2 pin edge is 164 um from a node.
+       The plain grid's real misses are 254 um at the east strip's
+       south-west row corner and 302 um at the core's north-east corner.
+     - low
+     - The plan gives these cases.
+     - doc/plan.rst (Spare cells)
+     - fixed

@@ -907,6 +907,145 @@ driver. The stage therefore removes their wires before each of its routes,
 so that they are routed whole.
 
 
+Spare cells
+===========
+
+From release 1.2 the placement carries spare cells, so that a late logic
+fix can be made in metal and via layers alone. They sit in clusters spread
+over the standard-cell area, and each cluster holds a small mix from which
+any gate or repeater can be built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - width (um)
+   * - NAND, NOR
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 1.92
+   * - inverter
+     - sg13g2_inv_2
+     - 2
+     - 1.92
+   * - AOI, OAI
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 2.40
+   * - multiplexer
+     - sg13g2_mux2_1
+     - 1
+     - 4.80
+   * - XOR, buffer
+     - sg13g2_xor2_1, sg13g2_buf_4
+     - 1 each
+     - 3.84
+   * - scan flop
+     - sg13g2_sdfrbp_1
+     - 1
+     - 18.24
+   * - antenna diode
+     - sg13g2_antennanp
+     - 1
+     - 1.44
+   * - tie
+     - sg13g2_tielo, sg13g2_tiehi
+     - 3 and 1
+     - 1.92
+
+Every input of a cluster is tied through the cluster's own tie cells, so a
+change only lifts a tie, and the outputs are left open. The cluster has 28
+inputs, the diode's pin among them. Tie nets keep the fanout limit of 8
+like every other net, so with seven loads a tie the cluster needs four tie
+cells. Three tie low and the last ties high, so that a change finds a
+constant 1 in the cluster (for example a used flop's ``RESET_B``). The gates sit in one row (28.80 um) and the flop, the diode and the
+ties in the row below (27.36 um), so a cluster takes 17 cells and
+(28.80 + 27.36) x 3.78 = 212.3 um2.
+
+Every spare is made FIXED on whole sites of a pair of rows, in the rows'
+orientation, so legalization places the design around the clusters and no
+later stage moves them. The gates and ties are also dont_touch, so that no
+repair resizes or removes them. The flop is not, because a dont_touch flop
+stops the tree builder (ODB-0370). With its clock, data, reset and scan
+pins tied, the tree builder never sees it and it is on no chain. The scan
+check and the floorplan check count such flops apart and fail on any other
+flop that is off the chains. A change that uses a spare clears its
+dont_touch first.
+
+Regions and reach
+  Every point of the standard-cell rows must be within 250 um (Manhattan)
+  of a cluster. The placement step finds its regions from the macros and
+  rows. A channel lies between a macro with its pins facing south and one
+  below it with its pins facing north, with no macro in between, and
+  channels at one height that only a halo separates are one region. A
+  strip is the core east or west of every macro. With the frozen floorplan
+  the row extents are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - region
+       - rows (um)
+       - grid
+       - half pitches (um)
+       - clusters
+     * - west strip, between the estimate pairs
+       - 1,401 x 1,119
+       - 7 x 5
+       - 100.1 + 111.9 = 212.0
+       - 35
+     * - north channel, slots 0 and 2
+       - 784 x 352
+       - 3 x 2
+       - 130.7 + 88.0 = 218.7
+       - 6
+     * - south channel, slots 3 and 1
+       - 784 x 352
+       - 3 x 2
+       - 130.7 + 88.0 = 218.7
+       - 6
+     * - east strip
+       - 710 x 1,625
+       - 3 x 8
+       - 118.3 + 101.6 = 219.9
+       - 24
+
+  Each region gets the grid with the fewest nodes for which half the
+  column pitch plus half the row pitch stays within 250 - 30 = 220 um,
+  with a node at the middle of each grid cell. Every point of a cell is
+  then within that sum of its node, and the 30 um are left for the
+  cluster's own size and for legalization. A channel gets two rows of
+  nodes at least (one row would leave 176 um of the reach to the pin
+  edges, and the columns would need a pitch of 88 um). A node that falls
+  in a halo or a closed channel moves to the nearest pair of rows that
+  holds a cluster. The step then samples the rows every 10 um on every
+  third row and adds a cluster wherever a point is still beyond 220 um.
+  On the frozen floorplan it adds none, and the sampled reach is 218.6 um.
+
+  This gives 71 clusters, 1,207 cells and 15,072 um2, 0.89% of release
+  1.1's 1.698 mm2 of standard cells. The worst point of the grids is the
+  north-east corner of the east strip, 220.0 um from its node. A plain
+  grid at a pitch of 250 um over the whole core does not meet the bar:
+  with nodes at 125 + 250k um the south-west row corner of the east strip
+  is 254 um from a node, and with nodes at 250k um the core's north-east
+  corner is 302 um away. The spare report measures the distance to the
+  middle of each cluster, which is up to half the cluster's size (about
+  18 um) more than to its nearest cell. The spares are counted apart from the design's
+  instances. ``make spare-report`` measures the final database: clusters,
+  cells, area share, the reach at every micron along both edges of every
+  row, and whether every unused spare keeps its ties and its FIXED place
+  and every spare flop stays off the clock tree and the chains.
+
+Ties of the design
+  Release 1.1 shared its tie cells before legalization, at the middle of
+  the loads' global placement. One flop left in the closed gap between the
+  middle SRAM pair was then legalized north of the pair and its tie east
+  of it, 474 um apart. From release 1.2 the ties are shared once more after
+  legalization, at the legal places of their loads, and legalized again.
+
+
 Timing budget
 =============
 

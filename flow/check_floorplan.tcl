@@ -416,12 +416,30 @@ if {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
     fail "more than [llength $chain_clocks] scan inputs"
 }
 
+# Spare flops hold nothing and stay off the chains while every input is on a spare tie
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie_* [[$iterm getNet] getName]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set registers 0
 set off_chain 0
+set spare_flops 0
 foreach cell [all_registers -cells] {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     if {[string match *lgcp* $master] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[tied_spare $inst] && ![dict exists $on_chain [$inst getName]]} {
+        incr spare_flops
         continue
     }
     incr registers
@@ -439,6 +457,9 @@ if {$off_chain > 10} {
 }
 if {$registers != [dict size $on_chain]} {
     fail "[dict size $on_chain] flops on chains, $registers registers"
+}
+if {$spare_flops} {
+    puts "Check floorplan: $spare_flops spare flops with every input tied, left off the chains"
 }
 
 # Routing layers: signals up to TopMetal1, nothing on TopMetal2

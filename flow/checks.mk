@@ -89,3 +89,15 @@ tie-report: $(BUILD)/kit.tcl
 	@mkdir -p $(BUILD)/logs
 	TIE_ODB=$(TIE_ODB) $(OPENROAD_RUN) flow/tie_report.tcl > $(BUILD)/logs/tie_report.log 2>&1; \
 	    status=$$?; grep "^Tie report\|^Error" $(BUILD)/logs/tie_report.log; exit $$status
+
+# Spare clusters on the final database: contents, ties, placement and reach. SPARE_USED names a
+# file that lists the spares a metal-only change connected.
+SPARE_ODB ?= $(BUILD)/final.odb
+SPARE_USED ?=
+.PHONY: spare-report
+
+spare-report:
+	@mkdir -p $(BUILD)/logs
+	@$(OPENROAD) -python -no_splash flow/spare_report.py $(SPARE_ODB) $(SPARE_REACH_UM) $(SPARE_USED) \
+	    > $(BUILD)/logs/spare_report.log 2>&1; status=$$?; grep "^Spare report" $(BUILD)/logs/spare_report.log; \
+	    test $$status -eq 0 && grep -q "^Spare report: PASS" $(BUILD)/logs/spare_report.log

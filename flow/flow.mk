@@ -25,6 +25,8 @@ CTS_WINDOW ?= 0.40
 CTS_PAD_STEP ?= 0.13
 CTS_PAD_BUF ?= sg13g2_buf_2
 DRT_END_ITER ?= 10
+# Spare clusters: every row point within this Manhattan distance of one
+SPARE_REACH_UM ?= 250
 MAX_SLEW ?= 0.8
 # ABC's delay target. A tighter one (5,500) took its deepest paths from 7.2 to 6.5 ns unloaded,
 # but placed timing came out worse (WNS -4.0 against -3.6 ns), so it stays at the period.
@@ -63,6 +65,7 @@ export CTS_WINDOW
 export CTS_PAD_STEP
 export CTS_PAD_BUF
 export DRT_END_ITER
+export SPARE_REACH_UM
 export MAX_SLEW
 export CONSTRAINTS_DIR := constraints
 # abc hangs on a long TMPDIR
@@ -119,7 +122,8 @@ $(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,flow/scan.tcl 
 $(eval $(call openroad_stage,pdn,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call openroad_stage,global_place,global,$(BUILD)/pdn.odb,flow/scan.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)))
 $(eval $(call openroad_stage,legalize,legal,$(BUILD)/global.odb))
-$(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) MAX_SLEW=$(MAX_SLEW)))
+$(eval $(call openroad_stage,place,placed,$(BUILD)/global.odb,$(SDC_FILES) flow/spares.tcl,SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
+    MAX_SLEW=$(MAX_SLEW) SPARE_REACH_UM=$(SPARE_REACH_UM)))
 $(eval $(call openroad_stage,cts,cts,$(BUILD)/placed.odb,$(SDC_FILES),SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
     HOLD_MARGIN=$(HOLD_MARGIN) MAX_SLEW=$(MAX_SLEW) CTS_REGION_UM=$(CTS_REGION_UM) CTS_GATE_LOADS=$(CTS_GATE_LOADS) \
     CTS_MERGE_REGIONS=$(CTS_MERGE_REGIONS) CTS_FREE_HEAD=$(CTS_FREE_HEAD) CLOCK_TRUNK_UM=$(CLOCK_TRUNK_UM) \

@@ -50,10 +50,14 @@ foreach macro [$block getInsts] {
 }
 puts "Place: $moved SRAM read registers moved in front of their pins"
 
+# Spare clusters, placed before legalization so that it makes room for them
+source [file join [file dirname [info script]] spares.tcl]
+
 # Ties: synthesis leaves one tie cell of each kind. repair_tie_fanout ignores its -max_fanout and
 # gives every load a tie cell of its own, so the loads are split here into groups of at most eight,
 # each within a 40 um bin, with a tie cell in the middle of each group. A macro pin is binned where
 # the pin is, not at the macro's centre, so the SRAM test pins get ties along their pin edge.
+# The spare clusters keep their own ties.
 proc share_ties {master_name port fanout bin_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -61,7 +65,7 @@ proc share_ties {master_name port fanout bin_um} {
     set ties {}
     set bins {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} {
+        if {[$inst getMaster] ne $master || [string match spare_* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm $port] getNet]
@@ -81,6 +85,12 @@ proc share_ties {master_name port fanout bin_um} {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $iterm $x $y]
         }
+    }
+
+    # The old ties go first, so that the second sharing after legalization can reuse their names
+    foreach {inst net} $ties {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
     }
 
     set count 0
@@ -107,10 +117,6 @@ proc share_ties {master_name port fanout bin_um} {
             incr count
         }
     }
-    foreach {inst net} $ties {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
     puts "Place: [expr {[llength $ties] / 2}] $master_name cells replaced by $count, at most $fanout loads each"
 }
 set tie_fanout 8
@@ -135,6 +141,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
 # Legal placement
 detailed_placement
 optimize_mirroring
+
+# Ties again, binned at the legal places of their loads. Shared before legalization, a tie stayed
+# where global placement had put its loads, and in one run a flop left in the closed gap between
+# the middle SRAM pair was legalized north of the pair and its tie east of it, 474 um apart.
+share_ties [lindex $kit(tie_low) 0] [lindex $kit(tie_low) 1] $tie_fanout 40
+share_ties [lindex $kit(tie_high) 0] [lindex $kit(tie_high) 1] $tie_fanout 40
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -17,6 +17,7 @@ from liberty import LibertyError, cells, library_cell_names  # noqa: E402
 KITS = ("sky130", "ihp")
 TITLE = {"sky130": "sky130 (old)", "ihp": "IHP SG13G2 (new)"}
 COPY = re.compile(r"^(.*)_copy_\d+$")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class TableError(Exception):
@@ -162,8 +163,10 @@ def survey(kit, netlist, files, top):
     unknown = set(copies) - {path for path, _, _ in gates}
     if unknown:
         raise TableError(f"{kit}: clock-gate copies without their original: {', '.join(sorted(unknown)[:5])}")
+    # Spare clusters are placed for later metal-only changes and are no instances of the RTL
+    spares = Counter(cell for cell, path in placed if SPARE.match(path))
     return {"memories": sorted(memories), "gates": sorted(gates), "copies": copies, "macros": macros,
-            "netlist": netlist}
+            "netlist": netlist, "spares": spares}
 
 
 # Document
@@ -234,6 +237,13 @@ def document(data, sources):
     lines += ["The IHP layout also has copies of some gates, each with the original's enables and a share of "
               "its registers, which the clock tree stage places near those registers. They are counted in "
               "their own column and are no instances of the RTL.", ""]
+    spares = data["ihp"]["spares"]
+    if spares:
+        lines += [f"The IHP netlist also holds {sum(spares.values())} spare cells (instances ``spare_*``, "
+                  f"{spares['sg13g2_sdfrbp_1']} of them flip-flops) for metal-only changes, and the layout one "
+                  "spare antenna diode a cluster, which the netlist leaves out like every diode. The spares hold "
+                  "no memory and no clock gate, are no instances of the RTL, and are not counted in these tables.",
+                  ""]
     counts = {kit: Counter(module for _, _, module in data[kit]["gates"]) for kit in KITS}
     copied = Counter()
     for path, _, module in data["ihp"]["gates"]:

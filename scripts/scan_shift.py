@@ -242,13 +242,27 @@ def check_structure(netlist):
     shared = sorted(flop for flop, indices in placed.items() if len(indices) > 1)
     if shared:
         problems.append(f"flops on more than one chain: {len(shared)}, first {shared[0]}")
-    missing = sorted(scan - set(placed))
+    # Spare flops hold nothing: named spare_ and with every input on a tie cell, they stay off the chains
+    spares = {flop for flop in scan - set(placed) if tied_spare(netlist, flop)}
+    netlist.spare_flops = sorted(spares)
+    missing = sorted(scan - set(placed) - spares)
     if missing:
         problems.append(f"scan flops on no chain: {len(missing)}, first {missing[0]}")
     plain = netlist.plain_flops()
     if plain:
         problems.append(f"flops without a scan input: {len(plain)}, first {plain[0]}")
-    return chains, len(scan), problems
+    return chains, len(scan - spares), problems
+
+
+def tied_spare(netlist, flop):
+    if not flop.startswith("spare_"):
+        return False
+    cell, pins = netlist.instances[flop]
+    for pin in netlist.cells[cell].inputs:
+        driver = netlist.drivers.get(pins.get(pin, ""))
+        if driver is None or driver[0] == "assign" or not netlist.instances[driver[0]][0].startswith("sg13g2_tie"):
+            return False
+    return True
 
 
 # Patterns
@@ -417,6 +431,8 @@ def main():
         netlist = Netlist(netlist_path, liberty, design["top"])
         chains, scan_count, problems = check_structure(netlist)
         print(f"scan_shift: {netlist_path}, {scan_count} scan flops, {len(chains)} chains")
+        if netlist.spare_flops:
+            print(f"  {len(netlist.spare_flops)} spare flops with every input tied, left off the chains")
         for index, chain in enumerate(chains):
             if chain:
                 polarity = ", inverted" if chain["inverted"] else ""
