@@ -231,6 +231,14 @@ Swap
   therefore applies from the next burst. The active map stays until the next
   swap. Core reset sets it to all groups off.
 
+Timing of the checks and the swap
+  A map is checked, and taken or dropped, in the cycle after its
+  ``map_last`` beat is presented. The swap for a burst whose ``llr_sos`` is
+  presented in cycle b is made in cycle b - 6, and "next" moves on to the
+  symbol after the burst in the same cycle. The deadline of that burst is
+  cycle b - 8, so a map that ends at the deadline is checked in cycle b - 7,
+  and one that ends a cycle later is checked in the cycle of the swap.
+
 After a core reset, beats are discarded until the next ``map_first``, and
 that map is taken.
 
@@ -251,6 +259,19 @@ cycles with ``ahb_hreadyout`` low. SEQ is taken like NONSEQ, and every beat
 of a burst is a single transfer with its own wait states. ``ahb_hprot`` is
 not checked. An access while the core is in reset, or one that a core reset
 cuts, gets ERROR after one or more wait cycles.
+
+Let the address phase of a transfer end at fabric clock edge A, at least two
+fabric cycles after the previous transfer ended. The handshake then raises
+its request at edge A + 1, and the core serves the access in the core cycle
+that begins at the second rising ``core_clk`` edge after that request edge.
+A read returns the register values of that cycle, and a write takes effect
+at its end. Because the clocks are asynchronous, a request edge that falls
+within a flop's setup and hold window of a core edge can be taken at that
+core edge or the next, and the access is then served one core cycle later.
+
+Example: with the request edge 3 ns after the core edge that starts cycle c,
+the request passes the two synchronizer stages at the edges that start
+cycles c + 1 and c + 2, and the access is served in cycle c + 2.
 
 ``ahb_hreadyout`` is low while the fabric reset is asserted, as seen through
 its synchronizer, and rises in the first cycle after release. A transfer
@@ -350,7 +371,8 @@ not the running symbol number.
      - STATE
      - RO
      - 0
-     - [0] antenna 0 estimate valid; [1] antenna 1 estimate valid
+     - [0] antenna 0 estimate valid; [1] antenna 1 estimate valid; [4:2]
+       pending maps, 0 to 4 (ECO 1, see below)
    * - 0x400 + 32r + 4i
      - COEF r, i
      - RW, static
@@ -400,6 +422,36 @@ not the running symbol number.
      - SATURATION
      - the combiner clamps a value
 
+STATE before and after ECO 1
+  ECO 1 lets the firmware see how full the map queue is, so that it can pace
+  the maps it sends to the header decoder. It changes STATE alone, and every
+  other register and port behaves as before.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - bits
+       - before ECO 1
+       - after ECO 1
+     * - [1:0]
+       - estimate valid flags
+       - estimate valid flags
+     * - [4:2]
+       - 0
+       - number of pending maps, 0 to 4
+     * - [31:5]
+       - 0
+       - 0
+
+  The count is the map table's own count of pending maps, in the cycle in
+  which the read is served. A map taken in that cycle, and the maps that a
+  swap in that cycle removes, show from the next cycle on. A core reset
+  clears the count with the pending maps.
+
+  Example: four maps are pending and the swap of a burst removes one of them
+  in cycle s. A read served in cycle s returns 4 in [4:2], and one served in
+  cycle s + 1 returns 3.
+
 Static registers may be written only while no symbol is in the block (no
 input for LLR_DELAY + 100 cycles). Live registers may be written at any time.
 A counter or flag that is written in the same cycle as the core sets or
@@ -412,6 +464,8 @@ Outcomes where requests meet
     one cycle later it is late.
   * A map completing one cycle after a burst's deadline is checked for
     MAP_FULL against the pending maps that remain after that burst's swap.
+  * A STATE read served in the cycle of a swap, or in the cycle in which a
+    map is taken (after ECO 1): it returns the count before either change.
   * A buffer read and write on one macro in one cycle: the write waits one
     cycle; the read is never delayed, and the result at the pins is the same.
   * A reset during a transfer between clocks: a core reset ends the AHB

@@ -1034,6 +1034,14 @@ model. It has the following runs.
      - LLR_DELAY above 4P
      - the overrun flag
 
+ECO 1 (STATE[4:2], the number of pending maps) adds to the registers run.
+The bench predicts the count from the pins by the rules of the interface
+document and checks it on every STATE read. The run fills the queue through
+late, early, out-of-order, malformed and full maps, swaps one and two maps at
+a time, drops a burst and resets the core with maps pending. Reads are placed
+in the cycle of a swap, of a taken map and of both together, and one cycle
+before and after.
+
 The stimulus keeps to a few timing rules, so that the model and the RTL agree
 whatever the handshake takes. Core reset is held for 16 cycles and followed
 by 16 idle cycles. Timed register writes are at least 40 cycles apart. The
