@@ -2,6 +2,7 @@
 include flow/flow.mk
 include flow/sky130.mk
 include flow/checks.mk
+include flow/eco1.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
@@ -39,7 +40,7 @@ ci-early: $(BUILD)/legal.odb
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-check function
+ci-function: model-check function eco1-model-check eco1-function
 
 ci-layout:
 	$(MAKE) ci-place
