@@ -40,7 +40,9 @@ ci-early: $(BUILD)/legal.odb
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-check function eco1-model-check eco1-function
+# ECO 1 after the frozen sources' checks, in the same job slot, so that the flow still starts at once
+ci-function: model-check function
+	$(MAKE) eco1-model-check eco1-function
 
 ci-layout:
 	$(MAKE) ci-place
