@@ -208,8 +208,13 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 checks, `signoff run signoff/ofdmrx.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its gate (`make ci-place`), and `signoff run --early` and the floorplan
-check on the legalized global placement. The source checks and the flow run
-side by side; from a clean clone of commit 4516150, with an empty HOME, CI took 366 s.
+check on the legalized global placement. After those source checks it
+applies the ECO 1 patch and runs the model check and the same sign-off groups
+on the patched copy (`make eco1-model-check eco1-function`). The source
+checks and the flow run side by side; from a clean clone of commit 4516150,
+with an empty HOME, CI took 366 s. With the ECO 1 checks, `make ci
+NUM_THREADS=4` on four cores at ae4d704, with empty build/ofdmrx and
+build/ofdmrx_eco1, took 554 s.
 
 | target | what it does |
 |---|---|
