@@ -53,10 +53,11 @@ proc route_again {} {
 }
 
 # Antennas are repaired at global route. Where the detailed routes still break the ratio, diodes
-# go in and the router runs again, at most twice: each round reruns the router's first passes.
-# Diodes only: a jumper needs new guides, and one net with a jumper was routed across an SRAM
-# through the Metal4 obstruction.
-for {set round 1} {$round <= 2} {incr round} {
+# go in and the router runs again, at most three times: each round reruns the router's first
+# passes. Two rounds took release 1.1 from 38 nets to none, but left 2 of 34 in one release 1.2
+# build. Diodes only: a jumper needs new guides, and one net with a jumper was routed across an
+# SRAM through the Metal4 obstruction.
+for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/drt_antenna.rpt]
     puts "Detailed route: $violations nets over the antenna ratio before round $round"
     if {$violations == 0} {

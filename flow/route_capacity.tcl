@@ -87,6 +87,60 @@ foreach x $strap_columns {
 }
 puts "Route capacity: [llength $strap_columns] TopMetal1 columns between supply straps closed, GCells of [expr {$gcell / double($dbu)}] um"
 
+# The region adjustment holds only the first global route. In one build a net that the antenna and
+# timing repairs routed again incrementally crossed the middle SRAM pair in a closed column, and the
+# detailed router left it between the two straps of a pair, too close to both. Straps closer than a
+# wire and two spacings are therefore joined by a TopMetal1 obstruction over them and their gap,
+# which every route sees. It covers no track on which a wire could legally run.
+proc strap_obstructions {block} {
+    set tech [$block getTech]
+    set layer [$tech findLayer TopMetal1]
+    set narrow [expr {[$layer getWidth] + 2 * [$layer getSpacing]}]
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] eq $layer && [$box getDY] > [$box getDX]} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set existing {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer} {
+            lappend existing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set made 0
+    set straps [lsort -integer -index 0 $straps]
+    set group {}
+    foreach strap [concat $straps [list {}]] {
+        set last [lindex $group end]
+        if {$strap ne "" && $last ne "" && [lindex $strap 0] - [lindex $last 2] < $narrow
+            && [lindex $strap 1] < [lindex $last 3] && [lindex $strap 3] > [lindex $last 1]} {
+            lappend group $strap
+            continue
+        }
+        if {[llength $group] > 1} {
+            set y0 [tcl::mathfunc::max {*}[lmap member $group {lindex $member 1}]]
+            set y1 [tcl::mathfunc::min {*}[lmap member $group {lindex $member 3}]]
+            set box [list [lindex $group 0 0] $y0 [lindex $group end 2] $y1]
+            if {$box ni $existing} {
+                odb::dbObstruction_create $block $layer {*}$box
+                incr made
+            }
+        }
+        set group [list $strap]
+    }
+    return $made
+}
+puts "Route capacity: [strap_obstructions $block] TopMetal1 obstructions over strap pairs made"
+
 # The GCell grid that the router built must be the one assumed above
 proc check_gcell_grid {block gcell} {
     set lines [[$block getGCellGrid] getGridX]

@@ -125,6 +125,11 @@ def main():
             if kind != "flop" and not inst.isDoNotTouch():
                 fail(f"{name} is not dont_touch")
 
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND") and (
+                        iterm.getNet() is None or iterm.getNet().getSigType() != iterm.getSigType()):
+                    fail(f"{name}/{iterm.getMTerm().getName()} is on no supply net")
+
             # Ties: every input on one of the cluster's own tie nets, unless the spare is used
             for iterm in inst.getITerms():
                 if not iterm.isInputSignal():

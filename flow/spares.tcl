@@ -327,7 +327,15 @@ foreach site $sites {
     }
     incr cluster
 }
+# Supplies before dont_touch: global_connect skips dont_touch cells, and in one build every spare
+# gate, tie and diode was left with its VDD and VSS pins on no net
+global_connect
 foreach inst $::spare_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "Spares: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        }
+    }
     if {[[$inst getMaster] getName] ne $spare_flop_master} {
         $inst setDoNotTouch 1
     }
