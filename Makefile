@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff signoff-command own-checks
+.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff signoff-command own-checks own-checks-all
 
 # Reference model
 model-check:
@@ -55,11 +55,18 @@ ci-layout:
 SIGNOFF_ARGS ?=
 
 # The command and the own checks share no output, so they run side by side.
-signoff: gds handoff
-	@$(MAKE) -k -j2 signoff-command own-checks
+# Release 1.2 and ECO 1: both layouts first, then both configurations and the own checks side by
+# side. Each command gets part of the cores.
+SIGNOFF_JOBS ?= 6
+
+signoff: gds handoff eco1-handoff eco1-synth
+	@$(MAKE) -k -j3 signoff-command signoff-eco1-command own-checks-all
 
 signoff-command:
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+own-checks-all:
+	@status=0; $(MAKE) own-checks || status=1; $(MAKE) own-checks-eco1 || status=1; exit $$status
 
 own-checks:
 	@status=0; \

@@ -12,6 +12,8 @@ XCHECK_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 SKY130_NETLIST ?= $(SKY130_OUT)/synth.v
 # Verilator threads for result1, split between the two builds
 CHECK_JOBS ?= 4
+# The design whose RTL and bench the checks read
+CHECK_DESIGN ?= $(DESIGN_JSON)
 
 .PHONY: xcheck result1 port-table
 
@@ -19,7 +21,7 @@ CHECK_JOBS ?= 4
 xcheck: $(XCHECK_NETLISTS)
 	@status=0; \
 	for netlist in $(XCHECK_NETLISTS); do \
-	    $(PYTHON) scripts/xcheck.py --netlist $$netlist --out $(CHECKS_OUT)/xcheck_$$(basename $$netlist .v) || status=1; \
+	    $(PYTHON) scripts/xcheck.py --netlist $$netlist --design $(CHECK_DESIGN) --out $(CHECKS_OUT)/xcheck_$$(basename $$netlist .v) || status=1; \
 	done; exit $$status
 
 # Result 1: both netlists, same workload, every output pin every core cycle. The routed netlist has
@@ -27,12 +29,13 @@ xcheck: $(XCHECK_NETLISTS)
 # sky130 netlist, synthesized without scan, ties it low. scan-check covers those pins.
 RESULT1_IGNORE ?= scan_out
 result1: $(IHP_NETLIST) $(SKY130_NETLIST)
-	$(PYTHON) scripts/result1.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) \
+	$(PYTHON) scripts/result1.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) --design $(CHECK_DESIGN) \
 	    --out $(CHECKS_OUT)/result1 --jobs $(CHECK_JOBS) $(addprefix --ignore ,$(RESULT1_IGNORE))
 
 # Result 2: memories and clock gates of both netlists
+PORT_TABLE ?= doc/port_table.rst
 port-table: $(IHP_NETLIST) $(SKY130_NETLIST)
-	$(PYTHON) scripts/port_table.py --sky130 $(SKY130_NETLIST) --ihp $(IHP_NETLIST) --out doc/port_table.rst
+	$(PYTHON) scripts/port_table.py --sky130 $(SKY130_NETLIST) --ihp $(IHP_NETLIST) --design $(CHECK_DESIGN) --out $(PORT_TABLE)
 
 # Scan shift: every chain of the laid-out netlist, traced and shifted through.
 # final.v has no rule (the finish stage writes it beside final.odb), so a missing netlist is reported by the script.
@@ -43,7 +46,7 @@ SCAN_JOBS ?= 2
 .PHONY: scan-check
 
 scan-check:
-	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_OUT) --jobs $(SCAN_JOBS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --design $(CHECK_DESIGN) --out $(SCAN_OUT) --jobs $(SCAN_JOBS)
 
 # Buffer read to port and phase update latency, on the RTL bench with tests/latency_monitor.sv bound in
 LATENCY_OUT ?= build/latency_check
@@ -52,7 +55,7 @@ LATENCY_JOBS ?= 2
 .PHONY: latency-check
 
 latency-check:
-	$(PYTHON) scripts/latency_check.py --out $(LATENCY_OUT) --jobs $(LATENCY_JOBS)
+	$(PYTHON) scripts/latency_check.py --design $(CHECK_DESIGN) --out $(LATENCY_OUT) --jobs $(LATENCY_JOBS)
 
 # Utilization, clock skew at the port registers and insertion delay, on CLOCK_ODB with the hand-off's
 # extracted parasitics. With both SPEF settings empty, parasitics are estimated from the placement.

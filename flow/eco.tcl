@@ -249,16 +249,19 @@ proc mend_setup {} {
     set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
     set micron [$block getDbUnitsPerMicron]
     set mended 0
-    set done [dict create]
+
+    # Every path is read before the first buffer goes in: an insertion frees the path ends that
+    # find_timing_paths returned, and reading the next one crashed the stage (signal 6 in
+    # sta::Properties::getProperty) when two endpoints needed a buffer in one round.
+    set failing [dict create]
     foreach scene $::eco_scenes {
         foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000 \
                               -endpoint_path_count 1 -slack_max $::setup_floor] {
             set endpoint [get_property $path_end endpoint]
             set name [get_full_name $endpoint]
-            if {[get_property $path_end slack] >= $::setup_floor || [dict exists $done $name]} {
+            if {[get_property $path_end slack] >= $::setup_floor || [dict exists $failing $name]} {
                 continue
             }
-            dict set done $name 1
             set driver ""
             set slowest 0.3
             foreach point [get_property $path_end points] {
@@ -272,33 +275,38 @@ proc mend_setup {} {
                     set driver $pin
                 }
             }
-            set before [worst_at $endpoint max]
-            if {$driver eq ""} {
-                puts [format "Warning: ECO: %s keeps setup %.4f ns: no output on its path is slower than 0.3 ns" \
-                    $name $before]
-                continue
-            }
-            set inst [[sta::sta_to_db_pin $driver] getInst]
-            lassign [$inst getLocation] x y
-            set index [incr ::eco_setup_buffers]
-            set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell [lindex $cells 0] \
-                            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-                            -buffer_name eco_setup_$index -net_name eco_setup_net_$index]
-            set kept [lindex $cells 0]
-            set best [worst_at $endpoint max]
-            foreach cell [lrange $cells 1 end] {
-                replace_cell $buffer $cell
-                set slack [worst_at $endpoint max]
-                if {$slack > $best} {
-                    set best $slack
-                    set kept $cell
-                }
-            }
-            replace_cell $buffer $kept
-            puts [format "ECO: %s: %s after %s (output transition %.3f ns), setup %.4f ns before, %.4f ns in the resizer's view" \
-                $name [get_full_name $buffer] [get_full_name $driver] $slowest $before $best]
-            incr mended
+            dict set failing $name [list $endpoint $driver $slowest]
         }
+    }
+
+    dict for {name found} $failing {
+        lassign $found endpoint driver slowest
+        set before [worst_at $endpoint max]
+        if {$driver eq ""} {
+            puts [format "Warning: ECO: %s keeps setup %.4f ns: no output on its path is slower than 0.3 ns" \
+                $name $before]
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        lassign [$inst getLocation] x y
+        set index [incr ::eco_setup_buffers]
+        set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell [lindex $cells 0] \
+                        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                        -buffer_name eco_setup_$index -net_name eco_setup_net_$index]
+        set kept [lindex $cells 0]
+        set best [worst_at $endpoint max]
+        foreach cell [lrange $cells 1 end] {
+            replace_cell $buffer $cell
+            set slack [worst_at $endpoint max]
+            if {$slack > $best} {
+                set best $slack
+                set kept $cell
+            }
+        }
+        replace_cell $buffer $kept
+        puts [format "ECO: %s: %s after %s (output transition %.3f ns), setup %.4f ns before, %.4f ns in the resizer's view" \
+            $name [get_full_name $buffer] [get_full_name $driver] $slowest $before $best]
+        incr mended
     }
     return $mended
 }

@@ -440,6 +440,9 @@ def main():
                       f"last {chain['flops'][-1] if chain['flops'] else 'none'}")
         for problem in problems:
             print(f"  FAIL {problem}")
+        # The traced order, so that two netlists' chains can be compared
+        (out / "chains.txt").write_text("".join(f"{index} {flop}\n" for index, chain in enumerate(chains)
+                                                for flop in (chain["flops"] if chain else [])))
 
         # Stimulus
         longest = max((len(chain["flops"]) for chain in chains if chain), default=0)
