@@ -2,6 +2,7 @@
 include flow/flow.mk
 include flow/sky130.mk
 include flow/checks.mk
+include flow/eco1_layout.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml

@@ -1,0 +1,26 @@
+# ECO 1, metal only: STATE bits 4:2 read the pending map count, from the spare cells of the
+# release database BUILD/final.odb. Writes ECO1/final.odb, final.def, final.v and final.gds.
+
+ECO1 ?= build/$(DESIGN)_eco1
+ECO1_BASE ?= $(BUILD)
+
+.PHONY: eco1 eco1-layout
+
+eco1: $(ECO1)/final.gds
+eco1-layout: $(ECO1)/final.odb
+
+$(ECO1)/eco1.key: $(ECO1_BASE)/final.odb $(OPENROAD_COMMON) FORCE
+	@mkdir -p $(ECO1)/logs
+	@$(STAMP) $@ flow/eco1.tcl flow/eco1_route.tcl flow/eco1_splice.tcl flow/extract.tcl $(RCX_RULES) \
+	    $(ECO1_BASE)/final.odb $(OPENROAD_COMMON) $(SDC_FILES) -- NUM_THREADS=$(NUM_THREADS) \
+	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) DRT_END_ITER=$(DRT_END_ITER)
+
+$(ECO1)/final.odb: $(ECO1)/eco1.key
+	ECO1_BASE=$(ECO1_BASE) ECO1_OUT=$(ECO1) $(OPENROAD_RUN) flow/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1 \
+	    || { tail -30 $(ECO1)/logs/eco1.log; exit 1; }
+	@grep -h "^ECO 1:" $(ECO1)/logs/eco1.log
+
+$(ECO1)/final.gds: $(ECO1)/final.odb $(BUILD)/kit.tcl flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/kit.tcl $(ECO1)/final.def $@ > $(ECO1)/logs/gds.log 2>&1 \
+	    || { tail -30 $(ECO1)/logs/gds.log; exit 1; }
+	@grep -h "^gds:" $(ECO1)/logs/gds.log
