@@ -384,7 +384,7 @@ proc addresses {table} {
 set spare_masters {
     nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv2 sg13g2_inv_2 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
     mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 buf4 sg13g2_buf_4 flop sg13g2_sdfrbp_1 diode sg13g2_antennanp
-    tie sg13g2_tielo
+    tie {sg13g2_tielo sg13g2_tiehi}
 }
 set clusters [dict create]
 foreach name [lsearch -all -inline -glob $inst_names spare_*] {
@@ -392,7 +392,7 @@ foreach name [lsearch -all -inline -glob $inst_names spare_*] {
         continue
     }
     set inst [$block findInst $name]
-    if {![dict exists $spare_masters $kind] || [[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+    if {![dict exists $spare_masters $kind] || [[$inst getMaster] getName] ni [dict get $spare_masters $kind]} {
         error "ECO 1: spare $name is a [[$inst getMaster] getName]"
     }
     dict lappend clusters $cluster $inst
@@ -441,7 +441,8 @@ if {$logic_cluster eq $count_cluster} {
 }
 puts "ECO 1: logic in cluster $logic_cluster, count drivers in cluster $count_cluster"
 
-# Spare cells are taken in name order; each must still have every input on its cluster's ties
+# Spare cells are taken in name order; each must still have every input on its cluster's ties.
+# A spare in use loses its dont_touch, which the database enforces on connections.
 proc take {cluster kind} {
     global clusters taken
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]] {
@@ -459,6 +460,7 @@ proc take {cluster kind} {
             }
         }
         set taken($name) 1
+        $inst setDoNotTouch 0
         return $inst
     }
     error "ECO 1: cluster $cluster has no free $kind"
@@ -471,9 +473,17 @@ proc connect {inst pin net} {
     set tie [$iterm getNet]
     if {$tie ne "NULL"} {
         lappend ::lifted "[$inst getName]/$pin from [$tie getName]"
-        $iterm disconnect
+        touch $tie {$iterm disconnect}
     }
-    $iterm connect $net
+    touch $net {$iterm connect $net}
+}
+
+# The spare ties are dont_touch nets: such a net is opened for one edit and closed again
+proc touch {net script} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    uplevel 1 $script
+    $net setDoNotTouch $kept
 }
 
 proc drive {inst pin name} {
@@ -502,12 +512,7 @@ proc nearest_net {table} {
     lindex $best 1
 }
 
-# The edit. Spares are dont_touch, which the database enforces on connections, so it is lifted
-# for the edit and set again after it.
-set spares [concat {*}[dict values $clusters]]
-foreach inst $spares {
-    $inst setDoNotTouch 0
-}
+# The edit
 set used {}
 proc gate {cluster kind inputs output} {
     set inst [take $cluster $kind]
@@ -570,17 +575,22 @@ set new_read(2) [gate $logic_cluster a21oi [list A1 $select A2 $count_net(2) B1 
 set read_n [gate $logic_cluster o21ai [list A1 $select_n A2 $count_net(3) B1 $read(3)] eco1_read_n_3]
 set new_read(3) [gate $logic_cluster inv2 [list A $read_n] eco1_read_3]
 
-# The mux's A1 stays on its tie: it gives the 0 that STATE with a count bit set loads
+# The mux's A1 stays on a tie low: it gives the 0 that STATE with a count bit set loads
 set clear [gate $logic_cluster nor2 [list A $select_n B $count_net(4)] eco1_clear_4]
+set low_ties [lmap inst [dict get $clusters $logic_cluster] {
+    expr {[[$inst getMaster] getName] eq "sg13g2_tielo" ? [[$inst findITerm L_LO] getNet] : [continue]}
+}]
+set low_ties [lsort -command {apply {{a b} {expr {[llength [$a getITerms]] - [llength [$b getITerms]]}}}} $low_ties]
 set new_read(4) [gate $logic_cluster mux2 [list A0 $read(4) S $clear] eco1_read_4]
+set mux [lindex $used end]
+if {[[$mux findITerm A1] getNet] ni $low_ties} {
+    connect $mux A1 [lindex $low_ties 0]
+}
 
 foreach bit $bits {
     set iterm [$hold_gate($bit) findITerm B1]
     $iterm disconnect
     $iterm connect $new_read($bit)
-}
-foreach inst $spares {
-    $inst setDoNotTouch 1
 }
 foreach inst $used {
     puts "ECO 1: spare [$inst getName] ([[$inst getMaster] getName]):\
@@ -654,59 +664,108 @@ set old_layers {}
 set old_vias {}
 set route_nets {}
 set old_length [dict create]
-dict for {name reason} $changed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        lassign [wire_use [$net getWire]] layers vias length
+# The old wire's layers, vias and length are kept for the report before it goes
+proc keep_old_wire {net} {
+    global old_layers old_vias old_length
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    if {![dict exists $old_length [$net getName]]} {
+        lassign [wire_use $wire] layers vias length
         lappend old_layers {*}$layers
         lappend old_vias {*}$vias
-        dict set old_length $name $length
-        odb::dbWire_destroy [$net getWire]
+        dict set old_length [$net getName] $length
     }
+    odb::dbWire_destroy $wire
+}
+
+dict for {name reason} $changed {
+    set net [$block findNet $name]
+    keep_old_wire $net
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         lappend route_nets $name
     }
 }
 puts "ECO 1: [dict size $changed] nets changed pins, [llength $route_nets] of them to route at [elapsed]"
 
-# Scratch routing session on a written DEF, then the routed wires spliced into this database
-proc route_and_splice {names tag} {
-    global out reports flow_dir block
+# Scratch routing session on a written DEF. Returns 0 when the router left markers.
+proc route_session {names tag} {
+    global out reports flow_dir
     set patched_def $out/eco1_patched_$tag.def
-    set routed_def $out/eco1_routed_$tag.def
     set list_file [open $out/eco1_route_nets_$tag.txt w]
     puts $list_file [join $names "\n"]
     close $list_file
     write_def $patched_def
     set ::env(ECO1_ROUTE_DEF) $patched_def
     set ::env(ECO1_ROUTE_NETS) $out/eco1_route_nets_$tag.txt
-    set ::env(ECO1_ROUTED_DEF) $routed_def
+    set ::env(ECO1_ROUTED_DEF) $out/eco1_routed.def
     set ::env(ECO1_REPORTS) $reports
-    file delete -force $routed_def
+    file delete -force $out/eco1_routed.def
     set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
     set log_file $out/logs/eco1_route_$tag.log
     set failed [catch {exec $openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
-                           [file join $flow_dir eco1_route.tcl] > $log_file 2>@1} message]
+                           [file join $flow_dir eco1_route.tcl] > $log_file 2>@1}]
     set log [open $log_file]
-    foreach line [split [read $log] "\n"] {
+    set text [read $log]
+    close $log
+    foreach line [split $text "\n"] {
         if {[string match "ECO 1 route:*" $line] || [string match "Error:*" $line]} {
             puts $line
         }
     }
-    close $log
+    file delete $patched_def
+    if {$failed && [regexp {ECO 1 route: [0-9]+ router markers} $text]} {
+        return 0
+    }
     if {$failed} {
         error "ECO 1: the routing session failed, see $log_file"
     }
-    set routed [read_routed_def $routed_def]
+    return 1
+}
+
+# Routes the nets and splices their wires into this database; returns the nets routed. A marker
+# that the router cannot clear against a held spare tie net (seen where a lifted tie's new route
+# meets its neighbour tie) releases that tie net too, once, and the list gives it as the reason.
+proc route_and_splice {names tag} {
+    global out reports block changed
+    if {![route_session $names $tag]} {
+        set released {}
+        set report [open $reports/eco1_drt_violations.rpt]
+        foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} [read $report]] {
+            set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+            foreach name $nets {
+                if {$name ni $names && [string match spare_*_tie_*_net $name]} {
+                    lappend released $name
+                    dict set changed $name "routed again: a marker against [join [lmap other $nets {expr {$other eq $name ? [continue] : $other}}] {, }]"
+                }
+            }
+        }
+        close $report
+        set released [lsort -unique $released]
+        if {![llength $released]} {
+            error "ECO 1: the router left markers against design nets, see $reports/eco1_drt_violations.rpt"
+        }
+        puts "ECO 1: markers against held spare tie nets: $released; routing once more with them"
+        foreach name $released {
+            keep_old_wire [$block findNet $name]
+        }
+        lappend names {*}$released
+        if {![route_session $names ${tag}_again]} {
+            error "ECO 1: the router still left markers, see $reports/eco1_drt_violations.rpt"
+        }
+    }
+    set routed [read_routed_def $out/eco1_routed.def]
     foreach name $names {
         copy_wire [$routed findNet $name] [$block findNet $name]
     }
     odb::dbDatabase_destroy [$routed getDataBase]
-    file delete $patched_def $routed_def
+    file delete $out/eco1_routed.def
     puts "ECO 1: [llength $names] wires spliced from the routing session at [elapsed]"
+    return $names
 }
 
-route_and_splice $route_nets route
+set route_nets [route_and_splice $route_nets route]
 
 # Antennas on the routed nets. A net over the ratio gets the diode of the cluster nearest to its
 # inputs, where the charge is taken, and it and the diode's tie net are routed again; no cell is
@@ -733,32 +792,19 @@ if {[llength $violating]} {
         set cluster [nearest_cluster "the inputs of $name" $inputs]
         set diode [take $cluster diode]
         set tie [[$diode findITerm A] getNet]
-        $diode setDoNotTouch 0
         connect $diode A $net
-        $diode setDoNotTouch 1
         lappend used $diode
         dict set changed $name "[dict get $changed $name] +[$diode getName]/A (antenna)"
         dict append changed [$tie getName] " -[$diode getName]/A"
-        foreach routed_net [list $net $tie] {
-            set wire [$routed_net getWire]
-            if {$wire eq "NULL"} {
-                continue
-            }
-            if {![dict exists $old_length [$routed_net getName]]} {
-                lassign [wire_use $wire] layers vias length
-                lappend old_layers {*}$layers
-                lappend old_vias {*}$vias
-                dict set old_length [$routed_net getName] $length
-            }
-            odb::dbWire_destroy $wire
-        }
+        keep_old_wire $net
+        keep_old_wire $tie
         lappend diodes "[$diode getName] on $name"
         lappend again $name
         if {[llength [$tie getITerms]] >= 2} {
             lappend again [$tie getName]
         }
     }
-    route_and_splice [lsort -unique $again] antenna
+    set again [route_and_splice [lsort -unique $again] antenna]
     lappend route_nets {*}[lmap name $again {expr {$name in $route_nets ? [continue] : $name}}]
     set violating [antenna_nets $route_nets]
     if {[llength $violating]} {
@@ -992,6 +1038,11 @@ puts $report "Placement: [dict size $placement_after] instances, none added, rem
 puts $report "Wiring: $wiring_result"
 puts $report "Function: bits 4:2 load the count at STATE and the old read data at every other address"
 close $report
+
+# Spares in use, one a line, as the spare report takes them
+set used_file [open $reports/eco1_spares_used.txt w]
+puts $used_file [join [lmap inst $used {$inst getName}] "\n"]
+close $used_file
 
 # Views as the finish stage writes them, the database last
 set physical_only {}

@@ -4,7 +4,7 @@
 ECO1 ?= build/$(DESIGN)_eco1
 ECO1_BASE ?= $(BUILD)
 
-.PHONY: eco1 eco1-layout
+.PHONY: eco1 eco1-layout eco1-check
 
 eco1: $(ECO1)/final.gds
 eco1-layout: $(ECO1)/final.odb
@@ -24,3 +24,8 @@ $(ECO1)/final.gds: $(ECO1)/final.odb $(BUILD)/kit.tcl flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/kit.tcl $(ECO1)/final.def $@ > $(ECO1)/logs/gds.log 2>&1 \
 	    || { tail -30 $(ECO1)/logs/gds.log; exit 1; }
 	@grep -h "^gds:" $(ECO1)/logs/gds.log
+
+# The new read inputs simulated against the start netlist at every address. The start netlist is
+# the one the finish stage wrote beside ECO1_BASE/final.odb.
+eco1-check: $(ECO1)/final.odb
+	$(PYTHON) scripts/eco1_check.py --base $(ECO1_BASE)/final.v --eco $(ECO1)/final.v --out $(ECO1)/check
