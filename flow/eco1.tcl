@@ -795,7 +795,8 @@ if {[llength $violating]} {
         connect $diode A $net
         lappend used $diode
         dict set changed $name "[dict get $changed $name] +[$diode getName]/A (antenna)"
-        dict append changed [$tie getName] " -[$diode getName]/A"
+        set reason [expr {[dict exists $changed [$tie getName]] ? "[dict get $changed [$tie getName]] " : ""}]
+        dict set changed [$tie getName] "$reason-[$diode getName]/A"
         keep_old_wire $net
         keep_old_wire $tie
         lappend diodes "[$diode getName] on $name"
