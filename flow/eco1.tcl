@@ -161,6 +161,7 @@ foreach bit $bits {
     }
     set read($bit) [pin_net $hold B1]
     set hold_gate($bit) $hold
+    set flop_name($bit) [$flop getName]
     set enable_n($bit) [pin_net $hold A2]
     puts "ECO 1: bit $bit: [$flop getName] ([[$flop getMaster] getName]) <- [$hold getName] ($hold_master);\
           read data [$read($bit) getName] from [[[driver $read($bit)] getInst] getName], load enable inverted on [$enable_n($bit) getName]"
@@ -412,8 +413,110 @@ proc centre {insts} {
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# The nearest cluster by the summed distance to some cells, with the runners-up printed
-proc nearest_cluster {what insts} {
+# An open output of a spare has no wire to keep its pin reachable, and the routed design may cover
+# it with Metal2 of other nets, as it did on two spares of a first try on release 1.2: the router
+# then left shorts at the pin. A spare is taken only if each of its outputs has a place for a Via1
+# whose Metal2 pad keeps the spacing to every other net's Metal2. The shapes are binned by 20 um.
+set bin [expr {20 * $dbu}]
+set metal2 [[$block getTech] findLayer Metal2]
+set metal2_bins [dict create]
+proc add_metal2 {x0 y0 x1 y1} {
+    global bin metal2_bins
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+            dict lappend metal2_bins "$i $j" [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                if {[$shape getTechLayer] eq $metal2} {
+                    add_metal2 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $metal2} {
+                    add_metal2 [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }
+            }
+        }
+    }
+}
+
+proc metal2_free {x0 y0 x1 y1} {
+    global bin metal2_bins
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+            if {![dict exists $metal2_bins "$i $j"]} {
+                continue
+            }
+            foreach box [dict get $metal2_bins "$i $j"] {
+                lassign $box a b c d
+                if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# Via1 centres on the pin's Metal1 where a pad of 0.21 x 0.29 um fits, either way round, tried
+# every 0.05 um; the Metal2 pad (0.20 x 0.29 um) and 0.21 um of spacing around it must be clear
+proc output_free {inst} {
+    lassign [$inst getLocation] left bottom
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach iterm [output_iterms_of $inst] {
+        set free 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                }
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                }
+                foreach {half_x half_y} {105 145 145 105} {
+                    for {set x [expr {$x0 + $half_x}]} {!$free && $x <= $x1 - $half_x} {incr x 50} {
+                        for {set y [expr {$y0 + $half_y}]} {!$free && $y <= $y1 - $half_y} {incr y 50} {
+                            set at_x [expr {$left + $x}]
+                            set at_y [expr {$bottom + $y}]
+                            set free [metal2_free [expr {$at_x - 310}] [expr {$at_y - 355}] [expr {$at_x + 310}] [expr {$at_y + 355}]]
+                        }
+                    }
+                }
+            }
+        }
+        if {!$free} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest cluster, by the summed distance to some cells, that holds the spares needed
+# ({kind count ...}) with free outputs; the clusters passed over are printed
+proc nearest_cluster {what insts {needed {}}} {
     global clusters dbu
     set scores {}
     dict for {cluster cells} $clusters {
@@ -425,17 +528,43 @@ proc nearest_cluster {what insts} {
         }
         lappend scores [list [expr {$distance / [llength $insts] / $dbu}] $cluster]
     }
-    set scores [lsort -real -index 0 $scores]
-    puts "ECO 1: clusters nearest to $what: [join [lmap score [lrange $scores 0 2] {format "%s (%.0f um)" {*}[lreverse $score]}] {, }]"
-    lindex $scores 0 1
+    set shown {}
+    foreach score [lsort -real -index 0 $scores] {
+        lassign $score distance cluster
+        set short {}
+        foreach {kind count} $needed {
+            set free [llength [lmap inst [dict get $clusters $cluster] {
+                expr {[string match spare_${cluster}_${kind}_* [$inst getName]] && [output_free $inst] ? $inst : [continue]}
+            }]]
+            if {$free < $count} {
+                lappend short $kind
+            }
+        }
+        lappend shown [format "%s (%.0f um%s)" $cluster $distance [expr {[llength $short] ? ", covered: $short" : ""}]]
+        if {![llength $short]} {
+            puts "ECO 1: nearest cluster to $what: [join $shown {, }]"
+            return $cluster
+        }
+    }
+    error "ECO 1: no cluster has the spares for $what: [join $shown {, }]"
 }
 
 set read_side {}
 foreach bit $bits {
     lappend read_side $hold_gate($bit) [[driver $read($bit)] getInst]
 }
-set logic_cluster [nearest_cluster "the read path" $read_side]
-set count_cluster [nearest_cluster "the pending count" [lmap bit $bits {set pending_flop($bit)}]]
+set logic_needed {inv2 2 a21oi 1 o21ai 1 nor2 1 mux2 1}
+foreach gate $best {
+    set kind [lindex $gate 0]
+    set position [lsearch -exact $logic_needed $kind]
+    if {$position >= 0 && $position % 2 == 0} {
+        lset logic_needed $position+1 [expr {[lindex $logic_needed $position+1] + 1}]
+    } else {
+        lappend logic_needed $kind 1
+    }
+}
+set logic_cluster [nearest_cluster "the read path" $read_side $logic_needed]
+set count_cluster [nearest_cluster "the pending count" [lmap bit $bits {set pending_flop($bit)}] {buf4 1 inv2 2}]
 if {$logic_cluster eq $count_cluster} {
     error "ECO 1: one cluster ($logic_cluster) is nearest to both ends"
 }
@@ -447,7 +576,7 @@ proc take {cluster kind} {
     global clusters taken
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]] {
         set name [$inst getName]
-        if {![string match spare_${cluster}_${kind}_* $name] || [info exists taken($name)]} {
+        if {![string match spare_${cluster}_${kind}_* $name] || [info exists taken($name)] || ![output_free $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -928,21 +1057,60 @@ if {[llength $differ]} {
 set wiring_result "$compared unchanged nets compared in the DEF, all wired as at the start; components, pins, special nets and vias identical"
 puts "ECO 1: wiring check: $wiring_result"
 
-# New paths on extracted parasitics, at the slow corner for setup and the fast one for hold.
-# Extraction runs in a session of its own on a written database, as in the ECO stage.
+# Timing on extracted parasitics, at the slow corner for setup and the fast one for hold. Each
+# database is extracted in a session of its own, as in the ECO stage, which also times the
+# register's D inputs; the start database so gives the slack before the change.
+proc endpoint_timing {odb stem} {
+    global flow_dir out bits flop_name
+    set script [open $stem.tcl w]
+    puts $script "source [file normalize [file join $flow_dir common.tcl]]"
+    puts $script "source [file normalize [file join $flow_dir extract.tcl]]"
+    puts $script "read_db [file normalize $odb]"
+    puts $script "write_corner_spefs [file normalize $stem]"
+    puts $script "read_libraries"
+    puts $script "foreach corner {slow fast} { read_spef -corner \$corner [file normalize $stem]_\$corner.spef }"
+    puts $script "set ::clock_tree_built 1"
+    puts $script "read_constraints func"
+    puts $script "set_propagated_clock \[all_clocks\]"
+    foreach bit $bits {
+        set pin [list $flop_name($bit)/D]
+        puts $script "puts \"ECO 1 timing: $bit \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay max -scenes slow -to $pin\] 0\] slack\]\] \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay min -scenes fast -to $pin\] 0\] slack\]\]\""
+    }
+    puts $script "puts \"ECO 1 timing: block \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene slow\] max\]\]\] \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene fast\] min\]\]\]\""
+    close $script
+    if {[catch {exec [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -no_splash -exit \
+                     -threads $::env(NUM_THREADS) $stem.tcl > $stem.log 2>@1}]} {
+        error "ECO 1: extraction and timing failed, see $stem.log"
+    }
+    set log [open $stem.log]
+    set found [dict create]
+    foreach {line key setup hold} [regexp -all -line -inline {^ECO 1 timing: (\S+) (\S+) (\S+)$} [read $log]] {
+        dict set found $key [list $setup $hold]
+    }
+    close $log
+    file delete $stem.tcl
+    if {[dict size $found] != [llength $bits] + 1} {
+        error "ECO 1: the timing session gave [dict size $found] figures, see $stem.log"
+    }
+    return $found
+}
+
 set extract_odb $out/eco1_extract.odb
 write_db $extract_odb
-set script [open $out/eco1_extract.tcl w]
-puts $script "source [file normalize [file join $flow_dir common.tcl]]"
-puts $script "source [file normalize [file join $flow_dir extract.tcl]]"
-puts $script "read_db [file normalize $extract_odb]"
-puts $script "write_corner_spefs [file normalize $out/eco1]"
-close $script
-if {[catch {exec [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -no_splash -exit \
-                 -threads $::env(NUM_THREADS) $out/eco1_extract.tcl > $out/logs/eco1_extract.log 2>@1}]} {
-    error "ECO 1: extraction failed, see $out/logs/eco1_extract.log"
+set after [endpoint_timing $extract_odb $out/eco1]
+set before [endpoint_timing $base/final.odb $out/eco1_start]
+file delete $extract_odb {*}[glob -nocomplain $out/eco1_start_*.spef]
+set endpoint_table {}
+foreach key [concat $bits block] {
+    lassign [dict get $before $key] setup_before hold_before
+    lassign [dict get $after $key] setup_after hold_after
+    set what [expr {$key eq "block" ? "whole block, mode func" : "[string map {\\ {}} $flop_name($key)]/D"}]
+    lappend endpoint_table [format "%-34s setup %+7.3f -> %+7.3f ns, hold %+7.3f -> %+7.3f ns" $what \
+        $setup_before $setup_after $hold_before $hold_after]
 }
-file delete $extract_odb $out/eco1_extract.tcl
+foreach line $endpoint_table {
+    puts "ECO 1: before -> after: $line"
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $out/eco1_$corner.spef
 }
@@ -977,7 +1145,7 @@ foreach line $timing {
     puts "ECO 1: timing through $line"
 }
 
-# Existing nets that were routed again, and the whole block
+# Existing nets that were routed again
 set existing_timing {}
 foreach name $route_nets {
     if {[string match eco1_* $name] || [string match spare_*_tie_*_net $name]} {
@@ -991,13 +1159,9 @@ foreach name $route_nets {
         [expr {$setup_slack eq "" ? "not checked" : [format "%+.3f ns" $setup_slack]}] \
         [expr {$hold_slack eq "" ? "not checked" : [format "%+.3f ns" $hold_slack]}]]
 }
-set block_timing [format "setup WNS %+.3f ns (slow), hold WNS %+.3f ns (fast)" \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 foreach line $existing_timing {
     puts "ECO 1: timing through $line"
 }
-puts "ECO 1: whole block on the extracted parasitics, mode func: $block_timing"
 
 # Report
 set report [open $reports/eco1.txt w]
@@ -1033,7 +1197,10 @@ puts $report "Existing nets routed again"
 foreach line $existing_timing {
     puts $report "  $line"
 }
-puts $report "Whole block, mode func: $block_timing"
+puts $report "Read data register and whole block, before -> after"
+foreach line $endpoint_table {
+    puts $report "  $line"
+}
 puts $report "\nAntennas: $antenna_result"
 puts $report "Placement: [dict size $placement_after] instances, none added, removed or moved"
 puts $report "Wiring: $wiring_result"
