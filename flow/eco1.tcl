@@ -571,7 +571,8 @@ if {$logic_cluster eq $count_cluster} {
 puts "ECO 1: logic in cluster $logic_cluster, count drivers in cluster $count_cluster"
 
 # Spare cells are taken in name order; each must still have every input on its cluster's ties.
-# A spare in use loses its dont_touch, which the database enforces on connections.
+# The database refuses connections to a dont_touch instance, so a spare in use loses it until its
+# pins are connected; the spare report wants it back on every spare gate, used or not.
 proc take {cluster kind} {
     global clusters taken
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]] {
@@ -720,6 +721,9 @@ foreach bit $bits {
     set iterm [$hold_gate($bit) findITerm B1]
     $iterm disconnect
     $iterm connect $new_read($bit)
+}
+foreach inst $used {
+    $inst setDoNotTouch 1
 }
 foreach inst $used {
     puts "ECO 1: spare [$inst getName] ([[$inst getMaster] getName]):\
@@ -922,6 +926,7 @@ if {[llength $violating]} {
         set diode [take $cluster diode]
         set tie [[$diode findITerm A] getNet]
         connect $diode A $net
+        $diode setDoNotTouch 1
         lappend used $diode
         dict set changed $name "[dict get $changed $name] +[$diode getName]/A (antenna)"
         set reason [expr {[dict exists $changed [$tie getName]] ? "[dict get $changed [$tie getName]] " : ""}]

@@ -1,0 +1,172 @@
+ECO 1, the physical stage
+=========================
+
+ECO 1 makes STATE (byte offset 0x060) read the map table's pending count
+``u_maptab.pending[2:0]`` on bits 4 to 2, where it reads 0 today. It is
+built from the spare clusters of release 1.2 in metal and via layers alone.
+``make eco1`` runs flow/eco1.tcl on ``$(BUILD)/final.odb`` and writes
+final.odb, final.def, final.v, final.sdc and final.gds to
+build/ofdmrx_eco1, with the stage's report in reports/eco1.txt there.
+``make eco1-check`` simulates the result. ``ECO1_BASE`` names another
+folder that holds a final.odb and final.def to start from.
+
+The logic
+---------
+
+Each bit of the read data register ``u_cdc.rdata`` is an sdfrbpq_1 whose D
+comes from an a21oi hold gate. A1 is the register's own output inverted,
+A2 the inverted load enable, and B1 the inverted read multiplexer output
+gated by the load, so B1 is 0 whenever the register holds. At STATE the old
+bits read 0, so there B1 equals the load enable. We therefore change only
+the net on B1, to
+
+    B1' = B1 AND NOT (STATE AND count bit)
+
+which loads the count bit at STATE and leaves every other address, and the
+hold, as they were. The stage finds the hold gates from the register names,
+and checks on the netlist, by simulating the cones, that B1 is 0 while the
+load is off and equals the load at STATE.
+
+The STATE select comes from existing address decode nets. The stage
+simulates every net that depends on the address registers alone over all
+1,024 word addresses (475 nets, 120 functions on release 1.1) and searches
+for the fewest 2-input spare gates that give the select in both
+polarities. No net decodes STATE alone, and no single gate on two nets
+does. Three gates do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - gate
+     - inputs
+     - true at
+   * - eco1_select_1
+     - nor2
+     - ``_041435_`` (outside 0x010 to 0x01F), ``net2089`` (bits 2 to 0 not all 0)
+     - 0x010, 0x018
+   * - eco1_state
+     - xor2
+     - eco1_select_1 and a copy of ``_050469_`` (0x010 alone)
+     - 0x018
+   * - eco1_state_n
+     - nand2
+     - eco1_select_1 and a copy of ``reg_address[3]``
+     - every address but 0x018
+
+Of several copies of one function the stage takes the one nearest to the
+logic cluster, counting each of its pins as 20 um more, since a net that
+gains a pin is routed again whole. On release 1.2 that gave the unbuffered
+``_050468_``, ``_050469_`` and ``reg_address[3]``.
+
+The count registers lie about 900 um south of the read path. The cluster
+nearest to them drives the three long nets, one bit from the buf_4 and two
+from the inverters. The cluster nearest to the read path builds the rest,
+and its mix fixes a different gate pair for each bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - count net
+     - gates in the logic cluster
+     - new B1
+   * - 2
+     - eco1_count_2 (buf_4)
+     - inv_2 on the old B1, then a21oi (A1 eco1_state, A2 count)
+     - eco1_read_2
+   * - 3
+     - eco1_count_n_3 (inv_2)
+     - o21ai (A1 eco1_state_n, A2 inverted count, B1 old B1), then inv_2
+     - eco1_read_3
+   * - 4
+     - eco1_count_n_4 (inv_2)
+     - nor2 (eco1_state_n, inverted count), then mux2 with A0 the old B1 and
+       A1 left on a tie low
+     - eco1_read_4
+
+Together with the select this takes 12 spare cells from two clusters, no
+flop. A spare's open output has no wire that kept it reachable, and on a
+first try on release 1.2 the router left shorts at the outputs of an o21ai
+and an inverter that other nets covered with Metal2. The stage therefore
+takes a spare only if each of its outputs has a place for a Via1 whose
+Metal2 pad keeps 0.21 um from every other net's Metal2, and a cluster only
+if it holds enough such spares. On that database this passed over the
+nearest clusters of both ends (172 and 101 um away) for the next ones (231
+and 216 um). The stage lifts each used input off its tie net and leaves every other
+spare input tied. A mux A1 that sits on the cluster's tie high is moved to a
+tie low. The database refuses connections to dont_touch cells and nets, so
+a used spare loses dont_touch while its pins are connected and gets it back
+after, as the spare report wants of every spare gate, and each tie net is
+opened for its own edit and closed again.
+
+Routing
+-------
+
+A plain detailed route on the routed database moves neighbours and clock
+wires, so the stage routes in a scratch session of its own
+(flow/eco1_route.tcl). It writes the database as DEF with the changed nets
+unrouted, and the session reads it, makes every other net special with its
+wire shapes as special wires, and runs global and detailed routing, which
+then route only the changed nets. A RECT patch has no shape in OpenDB's
+path iterator and no Tcl binding for its offsets, so the session takes them
+from the wire's raw data. The stage then reads the routed DEF into a
+database of its own and copies each routed net's wire opcode by opcode
+(flow/eco1_splice.tcl). Copying every wire of release 1.1's final.def this
+way wrote a DEF identical to it byte for byte.
+
+A routed net over the antenna ratio gets the diode of the cluster nearest
+to its inputs and is routed once more with the diode's tie net. No cell is
+added.
+
+A lifted tie's new route can meet the neighbouring tie net of its cluster,
+which the router must leave as it is. Where the only markers left are
+against such a held spare tie net, the stage routes once more with that tie
+net released, and the rerouted list gives the marker as its reason. A
+marker against any other net stops the stage.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - how
+     - seen to fail on
+   * - every query exactly once
+     - register names and traversal from pins
+     - the database's escaped brackets, before the name search allowed for them
+   * - read inputs as expected
+     - cone simulation, 16 random states over every address and 1,024 more at STATE
+     - not tried on a bad netlist
+   * - function after the edit
+     - the same simulation, new B1 against the intended one
+     - bit 3 fed from count bit 4, and bit 2's select taken from eco1_select_1
+   * - router markers
+     - the scratch session fails on any marker or unrouted listed net
+     - two markers on the first prototype, whose spares lay under Metal2 wires,
+       and shorts at covered spare outputs on the first try on release 1.2
+   * - antennas
+     - check_antennas on each routed net, before and after the diode
+     - eco1_count_n_4 on the prototype, repaired by the diode
+   * - no cell added, removed or moved
+     - name, master, place, orientation and status of every instance
+     - one spare moved by a site and one fill cell removed
+   * - other wiring unchanged
+     - the DEF outside NETS, and each unchanged net's entry, against the start
+     - net617 left out of the rerouted list
+   * - simulation (``make eco1-check``)
+     - Icarus on the D input cones of both netlists, 64 random states over
+       every address and 1,024 at STATE
+     - bit 2's select taken from eco1_select_1, and bit 3 fed from count bit 4
+
+Runs
+----
+
+Before release 1.2 existed, the stage was tried on a copy of release 1.1's
+final database with three spare clusters added in place of fill, in the
+release 1.2 contents and tie order, on places where no Metal1 wire crossed
+the cell and no Metal2 wire covered a pin. Their tie nets were routed in
+the same scratch session. One cluster lay 100 um from the read path, one
+22 um from the count registers and one 390 um away as a decoy.
