@@ -170,3 +170,73 @@ release 1.2 contents and tie order, on places where no Metal1 wire crossed
 the cell and no Metal2 wire covered a pin. Their tie nets were routed in
 the same scratch session. One cluster lay 100 um from the read path, one
 22 um from the count registers and one 390 um away as a decoy.
+
+A first release 1.2 build stopped at detailed routing with nine router
+markers and two antenna nets, so it never reached the timing ECO stage. Its
+routed database served as a second try, for the 71 clusters, their tie
+highs and dont_touch tie nets. Its slack is that of a database before the
+ECO stage and says nothing of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start database
+     - clusters (distance)
+     - spares used
+     - nets rerouted
+     - antenna nets after the route
+     - unchanged nets compared
+     - stage time
+   * - release 1.1 with three clusters added
+     - 1 (100 um), 2 (22 um)
+     - 12 and the diode
+     - 29, one a tie net released after a marker
+     - 1 (eco1_count_n_4, 901 um), repaired by spare_1_diode_0
+     - 91,186, all as at the start
+     - 8 min 51 s, 9 min 13 s with GDS and simulation
+   * - first release 1.2 build, after detailed routing
+     - 69 (231 um), 56 (216 um), past 68 and 57 with covered outputs
+     - 12
+     - 28, one a tie net released after a marker
+     - 0
+     - 91,405, all as at the start
+     - 6 min 23 s
+
+On release 1.1 with the added clusters the new paths keep 6.2 ns of setup
+and 0.48 ns of hold, and the change costs the read data register 0.25 to
+0.34 ns of setup, as the table of eco1.txt shows:
+
+::
+
+  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.435 ->  +1.096 ns, hold  +0.256 ->  +0.258 ns
+  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.214 ->  +0.964 ns, hold  +0.285 ->  +0.285 ns
+  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.365 ->  +1.081 ns, hold  +0.285 ->  +0.285 ns
+  whole block, mode func             setup  +0.072 ->  +0.071 ns, hold  +0.035 ->  +0.035 ns
+
+Sign-off's own ``frozen`` check, from a configuration of our own with
+``keep`` on ports, placement, base layers, clock tree, pins, pin order and
+outline and ``layers`` on TopMetal1, TopVia1, TopVia2 and TopMetal2, found
+0 changes in all 11 items and 29 nets rerouted. Its ``routing`` and
+``antenna`` checks passed on the same result. ``make eco1-check`` passed
+with 199,488 vectors, 169 of them differing from the start netlist, all at
+STATE with the load on.
+
+The change touches Metal1 to Metal5 and Via1 to Via4, with the vias
+Via1_XY, Via1_YY, Via2_YX, Via3_XY and Via4_YX, and leaves Cont, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 alone.
+
+What is not checked
+-------------------
+
+- The free-output test for spares is a rule of thumb (one Via1 place with
+  its Metal2 pad clear of other nets); the router may still find no way
+  out, and the stage then stops on the marker.
+- Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run,
+  and only on the prototype. DRC, LVS, ``slack``, ``electrical`` and
+  ``equiv`` were not run on an ECO result.
+- The released spare tie nets are the one exception to keeping every other
+  net's wires, and the list names each.
+- The simulation checks the D inputs of ``u_cdc.rdata[4:2]`` only, with the
+  other leaves of the cones random, and no bench reads STATE over the bus.
+- STATE bits 2 to 4 take count bits 0 to 2 in that order. No RTL of the
+  change exists yet to compare the netlist with.
