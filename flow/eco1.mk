@@ -67,7 +67,7 @@ signoff-eco1-command: eco1-src
 
 # The own checks on the ECO's netlists and database. Chains, port table and the spares that the
 # change used are compared with the release database's, so run them after the base's own checks.
-ECO1_USED ?= $(ECO1_BUILD)/reports/spares_used.txt
+ECO1_USED ?= $(ECO1_BUILD)/reports/eco1_spares_used.txt
 own-checks-eco1: eco1-handoff $(ECO1_SYNTH) eco1-sky130
 	@status=0; \
 	$(ECO1_MAKE) scan-check SCAN_OUT=build/scan_check_eco1 || { echo "own check scan-check (ECO 1) failed"; status=1; }; \

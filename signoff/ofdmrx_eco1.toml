@@ -12,11 +12,19 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
-# Committed hand-off views, refreshed by make views, against the ones just built
+# Metal-only: against the routed release database, the ports, pins, outline, every cell and its
+# place (fill too) and the clock tree stay, and so do the wires and vias of the layers that the
+# change does not use. The change is wired on Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/ofdmrx/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# Committed hand-off views of the ECO, refreshed by make eco1-views, against the ones just built
 [[rebuilt]]
-committed = "views/ofdmrx.lef"
+committed = "views/eco1/ofdmrx.lef"
 built = "$build/handoff/ofdmrx.lef"
 
 [[rebuilt]]
-committed = "views/ofdmrx_*.lib"
+committed = "views/eco1/ofdmrx_*.lib"
 built = "$build/handoff/ofdmrx_*.lib"
