@@ -10,8 +10,6 @@ ECO1_BASE ?= build/$(DESIGN)
 eco1: eco1-handoff
 eco1-layout: $(ECO1)/final.odb
 
-# Not in the ECO's own hand-off session, which reads this database as its final one
-ifndef FINAL_BUILT
 $(ECO1)/eco1.key: $(ECO1_BASE)/final.odb $(OPENROAD_COMMON) FORCE
 	@mkdir -p $(ECO1)/logs
 	@$(STAMP) $@ flow/eco1.tcl flow/eco1_route.tcl flow/eco1_splice.tcl flow/extract.tcl $(RCX_RULES) \
@@ -22,7 +20,6 @@ $(ECO1)/final.odb: $(ECO1)/eco1.key
 	ECO1_BASE=$(ECO1_BASE) ECO1_OUT=$(ECO1) $(OPENROAD_RUN) flow/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1 \
 	    || { tail -30 $(ECO1)/logs/eco1.log; exit 1; }
 	@grep -h "^ECO 1:" $(ECO1)/logs/eco1.log
-endif
 
 # The new read inputs simulated against the start netlist at every address. The start netlist is
 # the one the finish stage wrote beside ECO1_BASE/final.odb.

@@ -93,8 +93,9 @@ $(BUILD)/kit.tcl: FORCE
 	@mkdir -p $(BUILD)/logs
 	@$(PYTHON) flow/kit.py $@ $(MACROS)
 
-# The stages up to the final database. A metal-only ECO writes its own final database, and its
-# hand-off views are made from it with FINAL_BUILT=1, so that make does not try to build it again.
+# The stages up to the final database. With FINAL_BUILT=1 make takes BUILD/final.odb as built and
+# leaves the stages before it alone: the hand-off views of a metal-only ECO are made so from the
+# ECO's own final database.
 ifndef FINAL_BUILT
 
 # Synthesis
