@@ -93,6 +93,23 @@ $(BUILD)/kit.tcl: FORCE
 	@mkdir -p $(BUILD)/logs
 	@$(PYTHON) flow/kit.py $@ $(MACROS)
 
+# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics. The floors
+# are the slack that release 1.0 signed off (+0.058 ns setup, +0.025 ns hold), which each release
+# must keep, and the stage runs rounds until every scene reaches them. It repairs to margins about
+# 10 ps above the floors.
+ECO_HOLD_MARGIN ?= 0.035
+ECO_SETUP_MARGIN ?= 0.07
+ECO_HOLD_FLOOR ?= 0.025
+ECO_SETUP_FLOOR ?= 0.058
+ECO_ROUNDS ?= 3
+export ECO_HOLD_MARGIN
+export ECO_SETUP_MARGIN
+export ECO_HOLD_FLOOR
+export ECO_SETUP_FLOOR
+export ECO_ROUNDS
+RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
+
 # The stages up to the final database. With FINAL_BUILT=1 make takes BUILD/final.odb as built and
 # leaves the stages before it alone: the hand-off views of a metal-only ECO are made so from the
 # ECO's own final database.
@@ -138,22 +155,6 @@ $(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES) flow
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     DRT_END_ITER=$(DRT_END_ITER)))
 
-# ECO after routing: setup by sizing and hold by delay cells, on extracted parasitics. The floors
-# are the slack that release 1.0 signed off (+0.058 ns setup, +0.025 ns hold), which each release
-# must keep, and the stage runs rounds until every scene reaches them. It repairs to margins about
-# 10 ps above the floors.
-ECO_HOLD_MARGIN ?= 0.035
-ECO_SETUP_MARGIN ?= 0.07
-ECO_HOLD_FLOOR ?= 0.025
-ECO_SETUP_FLOOR ?= 0.058
-ECO_ROUNDS ?= 3
-export ECO_HOLD_MARGIN
-export ECO_SETUP_MARGIN
-export ECO_HOLD_FLOOR
-export ECO_SETUP_FLOOR
-export ECO_ROUNDS
-RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export RCX_RULES
 
 .PHONY: eco finish gds handoff
 
