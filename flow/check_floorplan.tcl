@@ -1,6 +1,6 @@
 # Floorplan and scan targets, checked on a placed database (CHECK_ODB) with the flow's settings
 
-source $::env(KIT)
+source [file join [file dirname [info script]] common.tcl]
 
 set failures 0
 proc fail {message} {
@@ -414,19 +414,6 @@ foreach clock $chain_clocks {
 }
 if {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
     fail "more than [llength $chain_clocks] scan inputs"
-}
-
-# Spare flops hold nothing and stay off the chains while every input is on a spare tie
-proc tied_spare {inst} {
-    if {![string match spare_* [$inst getName]]} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie_* [[$iterm getNet] getName]])} {
-            return 0
-        }
-    }
-    return 1
 }
 
 set registers 0

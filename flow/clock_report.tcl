@@ -144,9 +144,14 @@ set arrivals {}
 set clock_pin {}
 set sinks {}
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $pin]
+    if {[tied_spare [sta::sta_to_db_inst $cell]]} {
+        incr spare_flops
+        continue
+    }
     set kind registers
     if {[get_property $cell ref_name] in $kit(macros)} {
         set kind [get_property $pin lib_pin_name]
@@ -162,6 +167,9 @@ foreach pin [all_registers -clock_pins] {
     dict for {clock corners} $found {
         dict lappend sinks [list $clock $kind] $name
     }
+}
+if {$spare_flops} {
+    say "Spare flops with every input tied, no clock sinks: $spare_flops"
 }
 foreach name [lrange $unclocked 0 9] {
     fail "$name has no arrival of a rising clock edge"
