@@ -1,6 +1,7 @@
 # Floorplan and scan targets, checked on a placed database (CHECK_ODB) with the flow's settings
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spare_flops.tcl]
 
 set failures 0
 proc fail {message} {

@@ -1,6 +1,7 @@
 # Utilization, clock arrival at the port registers and insertion delay, measured on CLOCK_ODB
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spare_flops.tcl]
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
