@@ -54,7 +54,7 @@ eco1-sky130: eco1-src
 	$(MAKE) synth-sky130 DESIGN_JSON=$(ECO1_SRC)/design.json SKY130_OUT=$(ECO1_SKY130)
 
 # Hand-off views of the ECO, from its own final database by the base's rules
-ECO1_MAKE = $(MAKE) BUILD=$(ECO1_BUILD) FINAL_BUILT=1 CHECK_DESIGN=$(ECO1_SRC)/design.json
+ECO1_MAKE = $(MAKE) BUILD=$(ECO1_BUILD) FINAL_BUILT=1 ECO1_BUILT=1 CHECK_DESIGN=$(ECO1_SRC)/design.json
 
 eco1-handoff: $(ECO1_BUILD)/final.odb
 	$(ECO1_MAKE) gds handoff
