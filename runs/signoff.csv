@@ -1,16 +1,16 @@
 name,figure,value
 ofdmrx,bench_subcarriers_per_kcycle,1000
-ofdmrx,cell_area_um2,1.69824e+06
+ofdmrx,cell_area_um2,1.71308e+06
 ofdmrx,core_area_um2,4.75605e+06
 ofdmrx,core_aspect_ratio,1.80022
 ofdmrx,die_area_um2,4.85564e+06
 ofdmrx,excepted_endpoints,32846
 ofdmrx,exceptions,12
-ofdmrx,hold_slack_ns,0.035434
+ofdmrx,hold_slack_ns,0.036221
 ofdmrx,max_delays_ns,68.7
 ofdmrx,period_ns,8.7
-ofdmrx,power_mw,82.115
-ofdmrx,setup_slack_ns,0.072327
+ofdmrx,power_mw,82.1782
+ofdmrx,setup_slack_ns,0.102918
 ofdmrx,synth_cells,74170
 ofdmrx,timed_endpoints,71449
-ofdmrx,wire_length_um,5.64216e+06
+ofdmrx,wire_length_um,5.67051e+06
