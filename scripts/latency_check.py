@@ -82,7 +82,7 @@ def numbers(match, fields):
     return dict(zip(fields, (int(value) for value in match.groups())))
 
 
-def simulate(binary, design, test, out, timeout):
+def simulate(binary, design, test, extra, out, timeout):
     log = out / f"{test}.log"
     started = time.time()
     result = {"test": test, "problems": [], "errors": [], "bench": None, "verdict": None, "simulator": []}
@@ -90,7 +90,7 @@ def simulate(binary, design, test, out, timeout):
     # Verilator stops at the first failed RTL assertion unless told otherwise,
     # and the monitor would then print nothing. We let the run go on and count
     # those failures here.
-    command = [str(binary), f"+test={test}", f"+period_ns={design['clocks'][0]['period_ns']}",
+    command = [str(binary), f"+test={test}", *extra, f"+period_ns={design['clocks'][0]['period_ns']}",
                "+verilator+error+limit+1000000"]
     try:
         run(command, log, timeout)
@@ -198,10 +198,16 @@ def main():
             if not copy:
                 raise CheckError(f"--swap {swap} is not RTL=COPY")
             swaps[original] = copy
-        tests = args.test or [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"]
-                              if plusarg.startswith("+test=") and plusarg.split("=", 1)[1] not in SKIPPED]
+        # A run's entry may carry more plusargs than +test= (a patched copy names its cases)
+        runs = {}
+        for entry in design["bench"]["plusargs"]:
+            tokens = entry.split()
+            names = [token.split("=", 1)[1] for token in tokens if token.startswith("+test=")]
+            if names:
+                runs[names[0]] = [token for token in tokens if not token.startswith("+test=")]
+        tests = args.test or [test for test in runs if test not in SKIPPED]
         for test in tests:
-            if f"+test={test}" not in design["bench"]["plusargs"]:
+            if test not in runs:
                 raise CheckError(f"{test} is not a bench run of {args.design}")
         run_timeout = args.run_timeout if args.run_timeout is not None else int(design["bench"].get("seconds", 30))
 
@@ -217,7 +223,7 @@ def main():
     print(HEADER)
     failed = []
     for test in tests:
-        result = simulate(binary, design, test, out, run_timeout)
+        result = simulate(binary, design, test, runs[test], out, run_timeout)
         report(result)
         if not result.get("passed"):
             failed.append(test)
