@@ -450,7 +450,8 @@ E1 to E5 are that review's findings.
      - The lock holds ``ofdmrx_eco1.limits.toml`` with the same limits,
        and ``signoff/ofdmrx_eco1.toml`` includes it.
      - sign-off check ``lock`` of the ECO configuration, in CI
-     - ECO1_E3
+     - passes: ``lock`` of the ECO configuration in CI and in its sign-off
+       run
    * - E4
      - With one row of clusters in a 330 um channel, a point on a pin edge
        midway between two clusters is 290 um or more away, and the best
@@ -461,7 +462,8 @@ E1 to E5 are that review's findings.
        and a node in a halo moves to the nearest free row point
        (doc/plan.rst, Spare cells).
      - ``make spare-report`` on the final database
-     - SPARE_E4
+     - passes: every row point within 220.5 um of a cluster on the release
+       1.2 database (``make spare-report`` in its ``make signoff``)
    * - E5
      - A dont_touch spare flop stops the tree builder (ODB-0370), an hour
        into ``make signoff``, and CI stops before the tree.
@@ -469,7 +471,8 @@ E1 to E5 are that review's findings.
      - dont_touch on the spare gates and ties only. The flop is FIXED with
        every input tied, so the tree does not see it.
      - the clock tree stage of the release 1.2 build, and the spare report
-     - SPARE_E5
+     - passes: the clock tree stage of the release 1.2 build ran with the
+       71 FIXED flops, and the spare report finds none on a clock
 
 The plan in doc/plan.rst departs from that review's figures in the cluster
 count (71 rather than about 80), the ties (four a cluster, one of them a
@@ -510,7 +513,8 @@ through the departures and reported the faults P1 to P8.
        ``constrained`` passes with the spares in place.
      - ``signoff run --early`` on a placement with the spares, and the
        whole sign-off run
-     - SPARE_P2
+     - passes: ``constrained`` in the ``--early`` run on the placement and
+       in the sign-off run of release 1.2
    * - P3
      - The grid's true worst point is 219.96 um from its node (the east
        strip's north-east corner), not the sampled 218.6 um, and a cluster
@@ -520,7 +524,7 @@ through the departures and reported the faults P1 to P8.
      - Every spare is FIXED on legal sites where it is made, centred on
        its node, and the spare report measures the final database.
      - ``make spare-report``
-     - SPARE_P3
+     - passes: 220.5 um at most on the release 1.2 database
    * - P4
      - The plan did not say how a metal-only change is closed. The timing
        ECO stage resizes and inserts cells, which changes base layers, the
@@ -540,7 +544,7 @@ through the departures and reported the faults P1 to P8.
      - low
      - The last of the four ties is a tie high.
      - ``make spare-report`` (cluster contents)
-     - SPARE_P5
+     - passes: every cluster holds its tie high (spare report)
    * - P6
      - The spare flop is protected only by FIXED. A dead-logic clean-up
        would remove it, since its outputs are open.
@@ -548,7 +552,7 @@ through the departures and reported the faults P1 to P8.
      - None. The flow runs no dead-logic removal, and the spare report
        fails on a missing spare.
      - ``make spare-report``
-     - SPARE_P6
+     - passes: all 1,207 spares on the release 1.2 database (spare report)
    * - P7
      - Tie sharing after legalization collects ties by master, and the
        spare ties have the same masters, so spare pins could land on
@@ -557,7 +561,8 @@ through the departures and reported the faults P1 to P8.
      - Spare instances carry the prefix ``spare_``, and tie sharing skips
        them by name.
      - ``make spare-report`` (every unused input on its own cluster's tie)
-     - SPARE_P7
+     - passes: every unused spare input on its own cluster's tie (spare
+       report)
    * - P8
      - The plan's case against a plain 250 um grid did not reproduce: with
        nodes at 125 + 250k um the slot 2 pin edge is 164 um from a node.

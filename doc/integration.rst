@@ -10,15 +10,17 @@ edge. The function, ports and registers are given in the ofdmrx
 specification and the ofdmrx interface. These notes cover what the chip
 needs in order to place, power, time and set up the block.
 
-The figures below are read from the database of release 1.1, which
-``make signoff`` built in a clean clone of the repository (commit a19908c,
-whose flow is that of 76ed27a), and from the runs on it that each table
-names (``make handoff``, ``make clock-check``, ``make model-check-views``,
-``make scan-check`` and the sign-off run). The pin map and the supply
-straps are the same as in release 1.0 and in every earlier routed database
-of the frozen outline. Release 1.1 changes the clock distribution, so a
-chip that was balanced or timed against the views of release 1.0 must be
-timed again (see Clocks and resets and Port budgets).
+The figures below are read from the database of release 1.2, which
+``make signoff`` built in a clean clone of the repository (runs/release-1.2.rst),
+and from the runs on it that each table names (``make handoff``,
+``make clock-check``, ``make model-check-views``, ``make scan-check`` and
+the sign-off run), with release 1.1's beside them where they moved. The pin
+map and the supply straps are the same as in release 1.0 and in every
+earlier routed database of the frozen outline. Release 1.1 changed the
+clock distribution, so a chip that was balanced or timed against the views
+of release 1.0 must be timed again (see Clocks and resets and Port
+budgets). Release 1.2 adds spare cells and moves the placement a little,
+so its views replace those of release 1.1.
 
 
 Outline
@@ -199,6 +201,11 @@ earliest and latest sink.
      - typical
      - fast
    * - ``core_clk``
+     - 1.2
+     - 1.09 to 2.22
+     - 0.69 to 1.41
+     - 0.46 to 0.97
+   * - ``core_clk``
      - 1.1
      - 1.20 to 2.36
      - 0.78 to 1.49
@@ -208,6 +215,11 @@ earliest and latest sink.
      - 3.21 to 4.87
      - 2.05 to 3.12
      - 1.43 to 2.17
+   * - ``fab_clk``
+     - 1.2
+     - 0.43 to 0.48
+     - 0.27 to 0.30
+     - 0.18 to 0.21
    * - ``fab_clk``
      - 1.1
      - 0.43 to 0.49
@@ -220,9 +232,10 @@ earliest and latest sink.
      - 0.21 to 0.22
 
 At the registers themselves (``make clock-check`` with the hand-off's
-extracted parasitics) the core clock arrives between 1.96 and 2.41 ns at
-the slow corner, with a mean of 2.13 ns, and between 0.86 and 1.01 ns at
-the fast corner. The fabric clock arrives at 0.50 and 0.21 ns on average.
+extracted parasitics) the core clock arrives between 1.90 and 2.28 ns at
+the slow corner in release 1.2, with a mean of 2.06 ns, and between 0.80
+and 0.99 ns at the fast corner (release 1.1: 1.96 to 2.41 ns, mean
+2.13 ns). The fabric clock arrives at 0.50 and 0.21 ns on average.
 Release 1.0 had a mean of 4.24 ns and a spread of 1.15 ns on the core
 clock at the slow corner.
 
@@ -246,11 +259,12 @@ Port budgets
 The budgets count from the mean clock arrival at the block's pin registers,
 not from the clock pin. The chip must therefore clock the registers that
 talk to the block near that arrival (about 2.1 ns after ``core_clk`` at the
-slow corner in release 1.1, see above), or count the difference against the
-budget. The pin registers of each core interface lie within 128 ps of that
-mean (``sc_*`` -70 to +61 ps, ``map_*`` -122 to -66 ps, ``llr_*`` -128 to
--73 ps) and those of the AHB within 34 ps of the fabric mean, against -301
-to +360 ps in release 1.0. An
+slow corner in release 1.2, see above), or count the difference against the
+budget. The pin registers of each core interface lie within 71 ps of that
+mean in release 1.2 (``sc_*`` -41 to +38 ps, ``map_*`` -70 to -14 ps,
+``llr_*`` -71 to -18 ps) and those of the AHB within 30 ps of the fabric
+mean, against -128 to +61 ps in release 1.1 and -301 to +360 ps in
+release 1.0. An
 input delay is the latest time after that edge at which the chip's data
 reaches the pin, and a minimum of 0 means it must not change before the
 edge. An output delay is the time the chip needs before the next edge. The
@@ -318,30 +332,40 @@ database of release 1.1). The models' own setup and hold at the pins, from
 
    * - ports
      - arc
+     - slow, 1.2
+     - fast, 1.2
      - slow, 1.1
      - fast, 1.1
      - slow, 1.0
      - fast, 1.0
    * - ``sc_*``
      - setup
+     - -0.79
+     - -0.37
      - -0.93
      - -0.42
      - -2.56
      - -1.25
    * - ``sc_*``
      - hold
+     - 1.11
+     - 0.47
      - 1.21
      - 0.52
      - 3.16
      - 1.45
    * - ``map_*``
      - setup
+     - -0.79
+     - -0.39
      - -0.14
      - -0.14
      - -2.77
      - -1.29
    * - ``map_*``
      - hold
+     - 1.04
+     - 0.48
      - 0.46
      - 0.24
      - 3.02
@@ -540,3 +564,41 @@ What rests on estimates
   PDK's revision 0.1.4 has the same delays but other pin capacitance
   ranges, and moved the slow model's arcs by up to 104 ps on an earlier
   database (the run record Timing model check).
+
+
+Spare cells and ECO 1
+=====================
+
+From release 1.2 the block holds 71 clusters of spare cells (1,207 cells,
+15,072 um2) for changes in metal and via layers alone (the ofdmrx
+specification, Spare cells). They are FIXED, every input is tied within
+the cluster and every output is open. The spare flops are on no clock and
+on no scan chain, and the netlist and the port table count the spares
+apart from the design's instances.
+
+ECO 1 is the first such change. It is a metal-only revision of release 1.2:
+every cell, fill cell and place is that of release 1.2, and so are the
+pins, the outline, the clock tree and the supply grid. Its wiring changes on
+Metal1 to Metal5 and Via1 to Via4, so nine masks are new. Cont, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged. For
+the chip, ECO 1 changes one register and no port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - before ECO 1
+     - after ECO 1
+   * - STATE[4:2]
+     - 0
+     - number of pending maps, 0 to 4 (the ofdmrx interface, STATE before
+       and after ECO 1)
+
+The new logic feeds the fabric's read-data register from the map table's
+count and from the register address. Its hand-off views are in
+``views/eco1/`` and ``build/ofdmrx_eco1/handoff/``. The abstract is that of
+release 1.2 word for word, and the models' arcs move by at most 12 ps at
+the slow corner (7 and 6 ps at the typical and fast corners), since the
+ports, their registers and the clock tree are untouched. The read-data
+path inside the block is longer, and its setup misses by 0.292 ns (the ECO 1
+record, runs/eco1-stage.rst), so ECO 1 is not signed off.

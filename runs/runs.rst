@@ -428,6 +428,50 @@ parasitics.
      - 91,226 placed
      - 60.9%
      - Release 1.1 run (The whole clean run)
+   * - release 1.2: 71 spare clusters, ties shared again after legalization
+     - b8142f7
+     - detailed route, stopped
+     - -0.030 (global route)
+     - -0.092
+     - +0.046
+     - 0
+     - 9 router markers on net12758, 2 antenna nets
+     - 91,126 cells at global route
+     - 59% at placement
+     - Release 1.2 run (The first stop)
+   * - TopMetal1 obstructions over the strap pairs, third diode round, spare supplies
+     - a5eeeac
+     - ECO stage, stopped after round 1
+     - -0.120 (detailed route, estimate)
+     - -0.120
+     - -0.142
+     - 0
+     - 0 router markers, 0 antenna nets
+     -
+     -
+     - Release 1.2 run (The second build)
+   * - ECO stage reads every path before inserting
+     - 4992e31
+     - sign-off run
+     - +0.103
+     - 0
+     - +0.036
+     - 0
+     - see the record
+     - see the record
+     - 61.2% (clock check)
+     - Release 1.2 run (Results)
+   * - ECO 1 on the release 1.2 database, first attempt
+     - a2d0158
+     - sign-off run of ofdmrx_eco1
+     - -0.292 (ECO stage, extracted)
+     -
+     - +0.036
+     - 0
+     - see the record
+     - no cell added, removed or moved
+     -
+     - ECO 1, the physical stage (Runs)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires

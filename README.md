@@ -10,71 +10,106 @@ register-set delay after each symbol's start marker. The same RTL is
 synthesized for sky130 as the reference. The design is one flat level with
 eight SRAM macros.
 
-![routed layout of release 1.1, the eight SRAM macros at the edges and in the middle](runs/img/routed_76ed27a.png)
+![routed layout of release 1.2, the eight SRAM macros at the edges and in the middle, the 71 spare clusters in red](runs/img/routed_spares_release_1.2.png)
 
 ## Status
 
-Release 1.1 (commit a19908c) is **signed off**. It keeps the frozen RTL
-(commit b90df52, NUM_TAPS 2, all eight macros) and the outline fixed at the
-frozen synthesis (doc/plan.rst, Floorplan), and changes the clock
-distribution, the tie cells of the SRAM test pins, the shift-mode resets and
-the ECO stage. `make signoff` in a clean clone gave SIGNOFF PASS at `ofdmrx` with no
-pending row and every own check passed, and `signoff run --release` on the
-same build, once the record was committed (985f42b), gave SIGNOFF PASS with
-30 checks passed, the record's figures among them. Every release 1.1
-target is met (Targets and results below). A whole `make signoff` from a
-clean clone of 7796817, run as one command on 8 threads, took 2 h 17 min
-(83 minutes of layout to the hand-off views, then 54 of sign-off and own
-checks, the longest of them the DRC deck's extra rules). It gave SIGNOFF
-PASS with 30 checks passed and rebuilt the released database exactly
-(runs/release-1.1.rst, The whole clean run). The runs and their records are
-in runs/ (start with runs/runs.rst, and runs/release-1.1.rst for this
-release).
+Release 1.2 adds 71 clusters of spare cells to the placement of release
+1.1, for changes in metal alone, and shares the design's ties again after
+legalization. It keeps the frozen RTL (commit b90df52, NUM_TAPS 2, all
+eight macros), the testbench, the cases and the outline (doc/plan.rst,
+Floorplan and Spare cells). Every release 1.2 target is met (Targets and
+results below). `make signoff` in a clean clone, started at b8142f7 and
+taken through three fixes that the build found (runs/release-1.2.rst), gave
+`SIGNOFF FAIL ofdmrx: 28 passed; failed: rebuilt`, the only failure being
+the committed views, which were still release 1.1's. Every own check
+passed except the clock check, which failed on the 71 spare flops that no
+clock reaches and passed on the same database once it counted them apart
+(23b9071). With the views and the record committed (879be9a),
+`signoff run --release` on the same build gave RELEASE_VERDICT.
 
-Release 1.0 (commit caaf90f) was signed off: `make signoff` in a clean
-clone gave SIGNOFF PASS with no open item, every own check passed, and
-`signoff run --release` on the same build gave SIGNOFF PASS
-(runs/release-1.0.rst).
+ECO 1 makes STATE[4:2] read the number of pending maps. It is a metal-only
+change on the routed release 1.2 database, built from 12 spare cells of two
+clusters, and it is **not signed off**. Its sign-off run (signoff/ofdmrx_eco1.toml)
+passes `frozen` (no cell added, removed or moved, the clock tree and the
+untouched layers as they were) and `equiv` against the resynthesized
+patched RTL, but fails `slack`: the read-data register misses setup by
+0.292 ns on the path from the register address, which had 1.45 ns to spare
+before the change. The miss stands in signoff/pending with its cause
+(ECO 1 below).
+
+Release 1.1 (commit a19908c) is signed off. Its whole `make signoff` from a
+clean clone of 7796817, one command on 8 threads, took 2 h 17 min and gave
+SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst, The whole clean
+run). Release 1.0 (commit caaf90f) was signed off too (runs/release-1.0.rst).
+The runs and their records are in runs/ (start with runs/runs.rst).
 
 ## Targets and results
 
-Release 1.1 figures are from the sign-off runs of the clean build of
-76ed27a (runs/release-1.1.rst) and from the own checks of the same
-`make signoff`; release 1.0 figures from its clean run (runs/signoff.csv as committed at
-caaf90f, and runs/release-1.0.rst). A row that takes a figure elsewhere
-names its run.
+Release 1.2 figures are from the sign-off run and the own checks of its
+`make signoff` (runs/release-1.2.rst), ECO 1's from its own sign-off run
+and own checks in the same clone (runs/eco1-stage.rst), release 1.1's from
+the sign-off runs of the clean build of 76ed27a (runs/release-1.1.rst) and
+release 1.0's from its clean run (runs/signoff.csv as committed at caaf90f,
+and runs/release-1.0.rst). A row that takes a figure elsewhere names its
+run. The bars of releases 1.1 and 1.2 keep the figures of release 1.0 and
+1.1 that the work order named.
 
-| target | specification or bar | release 1.0 | release 1.1 | from |
-|---|---|---|---|---|
-| setup slack, slow corner | 8.70 ns, >= 0; release 1.1: at least release 1.0's | +0.058 ns | +0.072 ns (-0.067 ns on the routed database before the ECO stage) | `signoff run` |
-| hold slack, every corner | >= 0 with 50 ps uncertainty; release 1.1: at least release 1.0's | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | `signoff run` |
-| core clock mean register arrival, slow corner | release 1.1: at most 2.5 ns | 4.24 ns | 2.13 ns | `make clock-check` with the hand-off SPEF |
-| core clock register arrival, max minus min, slow corner | release 1.1: at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | as above |
-| clock power | release 1.1: at most 30 mW (goal in signoff/ofdmrx.toml) | 60.1 mW | 23.2 mW | `signoff run` |
-| total power, sustained workload | release 1.1: at most 95 mW (goal) | 119.8 mW | 82.1 mW | `signoff run` |
-| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | bench workload run |
-| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | bench |
-| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | `make latency-check` |
-| phase loop update | within one symbol | 114 to 137 cycles after the symbol's last subcarrier | unchanged (frozen RTL) | `make latency-check` (1.0) |
-| instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | 74,170 synthesized, 91,226 placed without fill | `signoff run` |
-| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | the same outline, 60.9% routed | floorplan and `make clock-check` |
-| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | `signoff run` |
-| global routing | no overflow | 0 | 0 | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
-| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
-| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV), fed at 624 points per net (signoff/power_sources.toml) | `signoff run` |
-| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | `signoff run` |
-| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | `make clock-check` |
-| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | `signoff run` |
-| longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | `make tie-report` on each release's final.odb |
-| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | `make scan-check` on final.v |
-| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | `make result1` on final.v |
-| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | `make port-table` on final.v |
+| target | specification or bar | release 1.0 | release 1.1 | release 1.2 | ECO 1 | from |
+|---|---|---|---|---|---|---|
+| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.058 ns | +0.072 ns | +0.103 ns | ECO1_SETUP | `signoff run` |
+| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | ECO1_HOLD | `signoff run` |
+| core clock mean register arrival, slow corner | at most 2.5 ns | 4.24 ns | 2.13 ns | 2.06 ns | ECO1_CLOCK_MEAN | `make clock-check` with the hand-off SPEF |
+| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | 0.38 ns (1.90 to 2.28 ns) | ECO1_CLOCK_SPREAD | as above |
+| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 60.1 mW | 23.2 mW | 23.2 mW | ECO1_CLOCK_POWER | `signoff run` |
+| total power, sustained workload | at most 95 mW (goal) | 119.8 mW | 82.1 mW | 82.2 mW | ECO1_POWER | `signoff run` |
+| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | bench workload run |
+| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
+| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | the same | ECO1_LATENCY | `make latency-check` |
+| instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | 74,170 synthesized, 91,226 placed without fill | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | the same cells | `signoff run` (placed cells less the spares) |
+| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | none | none | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 12 used, the rest tied (ECO1_SPARES) | `make spare-report` |
+| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | the same outline, 60.9% routed | the same outline, 61.2% routed | the same | floorplan and `make clock-check` |
+| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | `signoff run` |
+| global routing | no overflow | 0 | 0 | 0 | not run (only the changed nets are routed) | global route stage |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | ECO1_DRC | `signoff run` |
+| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | ECO1_ANTENNA | `signoff run` |
+| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV) | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | ECO1_IR | `signoff run` |
+| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | 121.9 ps | ECO1_SLEW | `signoff run` |
+| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | -71 to +38 ps | ECO1_PORTS | `make clock-check` |
+| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | passes | ECO1_FANOUT | `signoff run` |
+| longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | 110 um (89 of 370 over 80 um, median 63 um) | the same | `make tie-report` on each release's final.odb |
+| longest tie net to standard cells | at most 80 um (release 1.2) | not measured | 474 um (1 over 80 um) | 76.7 um (none over 80 um) | the same | `make tie-report` |
+| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | the same, and 71 tied spare flops counted apart | the same chains, flop for flop | `make scan-check` on final.v |
+| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | the same | ECO1_RESULT1 | `make result1` on final.v |
+| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | the same, and the spares named apart | ECO1_PORT_TABLE | `make port-table` on final.v |
 
 Result 1 leaves scan_out out, since only the IHP netlist drives it from its
 chains. NUM_TAPS is 2. Every value from 2 to 5 gives about twice the
 planned instance count (the NUM_TAPS trial in runs/), so the instance
 figure stays above the plan with NUM_TAPS set.
+
+## Release 1.2
+
+The placement stage puts 71 spare clusters over the standard-cell area
+after global placement and before legalization (flow/spares.tcl), each of
+two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a MUX2, an XOR2, a
+BUF4, a scan flop and an antenna diode, with three tie-low and one tie-high
+cell of its own. The regions come from the macros and rows, and the grid of
+each keeps every row point within 220 um of a node (doc/plan.rst, Spare
+cells). The spares are FIXED, the gates and ties dont_touch, and the flops
+are off the clock tree and the chains. `make spare-report` measures them on
+the final database. The design's ties are shared again at the legal places
+of their loads, which removes the 474 um tie of release 1.1. The global
+route puts TopMetal1 obstructions over the supply strap pairs, and the
+detailed route has a third diode round. The worst setup and hold paths of
+the release database are in runs/paths_release_1.2.txt, and the layout
+with the clusters drawn over it in runs/img/routed_spares_release_1.2.png.
+
+To rebuild release 1.2, run `make signoff` in a clean clone of this
+repository at the commit of this README: it builds release 1.2 and then
+ECO 1. The release 1.2 database was built by the commits from b8142f7 to
+4992e31 (runs/release-1.2.rst); the later commits change the ECO targets,
+the checks and the records, not the release's layout.
 
 ## Release 1.1
 
@@ -116,12 +151,30 @@ unchanged nets again.
 ECO 1 is a functional change after tape-out. STATE[4:2] reads the number
 of pending maps, 0 to 4, so that the firmware can pace the maps it sends to
 the header decoder (doc/interface.rst, STATE before and after ECO 1). The
-frozen sources stay as they are. eco/eco1.patch holds the change to the
-RTL, the reference model and the testbench, and `make eco1-src` applies it
-to a copy in build/ofdmrx_eco1/src, whose design.json names the copied
-files. `make eco1-function` runs the sign-off groups that need only the
-sources on the copy (signoff/ofdmrx_eco1.toml). The layout of the ECO,
-which that configuration expects in build/ofdmrx_eco1, is not built yet.
+frozen sources stay as they are, so `make signoff` still builds release
+1.2 from them. eco/eco1.patch holds the change to the RTL, the reference
+model and the testbench, and `make eco1-src` applies it to a copy in
+build/ofdmrx_eco1/src. `make eco1-function` runs the sign-off groups that
+need only the sources on that copy, and CI runs them too.
+
+The layout change is flow/eco1.tcl, run by `make eco1` on release 1.2's
+final database. It finds the read-data register of the fabric, its hold
+gates, the map table's count and existing address decode nets by query,
+and builds "STATE selected ? count bit : old bit" for each bit from 12
+spare cells of clusters 56 and 69, lifting 21 ties. It routes the 27 nets
+whose pins changed in a session of their own in which every other net is
+held as special wiring, and splices the new wiring back, so the other
+91,413 nets keep their wires exactly. No cell is added, removed or moved.
+The new wiring uses Metal1 to Metal5 and Via1 to Via4, so nine masks
+change. runs/eco1-stage.rst has the logic, the nets and the figures, and
+runs/img/routed_eco1.png the layout with the new nets in blue.
+
+ECO 1 is not signed off. Its new logic taps an address decode net driven
+by a NOR3_1 on the read multiplexer's critical path and takes the read
+data 230 um to the nearest usable cluster and back, which costs the path
+from the register address (8.7 ns, fabric payload to core) 1.74 ns where it
+had 1.45 ns. A second attempt that picks its taps by slack and drives the
+long nets from spare buffers is under way and not part of this result.
 
 ## Hand-off
 
@@ -137,6 +190,10 @@ The hand-off views go to build/ofdmrx/handoff/:
 | constraints per mode | ofdmrx_func.sdc, ofdmrx_shift.sdc |
 | pin map | ofdmrx_pins.txt |
 
+ECO 1's views come from its own final database by the same rules (`make
+eco1-handoff`) into build/ofdmrx_eco1/handoff/, and its abstract and timing
+models are committed in views/eco1/ (`make eco1-views`).
+
 The port table is doc/port_table.rst, and doc/integration.rst gives what
 the chip needs to place, power, time and test the block. The repository
 does not contain the routed database, the GDS, the SPEF or the netlists,
@@ -146,38 +203,44 @@ estimates).
 
 ## Open items and weaknesses
 
-Nothing of release 1.1 is open. These weaknesses stand:
+Nothing of release 1.2 is open. ECO 1 is open on setup (signoff/pending):
+
+- `ofdmrx_eco1:slack`: the read-data register `u_cdc.rdata[4:2]` misses
+  setup by up to 0.292 ns on the path from `u_cdc.address` after the change
+  (ECO 1 above). Only one placement of the change was made and signed off.
+
+These weaknesses stand:
 
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
 - The sign-off `rtl` check passes but is not a full proof. Of its 43,619
-  compare points, 307 on release 1.1 and 305 on release 1.0
-  (u_demap.a_half_2 and others, most of them bits of the
-  estimators' and the derotator's product registers) rest on 20,000 random
-  cycles of simulation, which found no difference, rather than on a proof
-  (ofdmrx specification, Verification).
+  compare points, about 300 (307 on release 1.1, 305 on release 1.0;
+  u_demap.a_half_2 and others, most of them bits of the estimators' and
+  the derotator's product registers) rest on 20,000 random cycles of
+  simulation, which found no difference, rather than on a proof (ofdmrx
+  specification, Verification). Release 1.2's count was not read.
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
-  section of the specification.
+  section of the specification. In another draw (seed 2) of the ECO
+  configuration the PHASE arm of the read multiplexer survives, because no
+  run reads a non-zero PHASE.
 - The detailed router gives no marker for an open net, so the route and ECO
   stages' gates (router markers and antenna nets) do not see one. Opens are
   found only by the sign-off run (`routing`, `lvs`), as on 91d7feb.
-- One tie net to a standard cell is long: the `RESET_B` tie of
-  `u_symbuf.write_index[0]` spans 474 um on the release 1.1 database.
-  Global placement left the flop in the blocked gap between the middle
-  SRAM pair, where its tie was made, and legalization moved the flop north
-  of the pair and the tie east of it. It is a constant
-  net and passes every sign-off check. The other 2,232 such nets span
-  80 um at most (`make tie-report`).
+- The spare clusters meet their 250 um reach, yet ECO 1's nearest usable
+  cluster lay 231 um from the read-data register, too far for a path with
+  1.45 ns of slack. A spare flop cannot be used without a ninth load on a
+  leaf of the tree and a scan change (doc/design_review.rst, P1).
 - The clock gate copies add enables that cross the middle SRAM pair on
   TopMetal1, and the copies are not placed with the macro column in mind.
-  With the columns between supply straps closed, the crossings route clean
-  (runs/release-1.1-route.rst).
-- A clock tree stage on 4 threads and the clean build's on 8 gave identical
-  logs on the same placement, so the thread count does not move the tree.
-  The placement estimate of the current stage (2.44 ns, 0.60 ns) lies above
-  the extracted figures (2.13 ns, 0.46 ns), and the stage's change from
-  2.35 to 2.44 ns came with the fabric clock's own taps; its cause was not
-  isolated further.
+  One such enable was routed between the straps of a pair in the first
+  release 1.2 build; TopMetal1 obstructions over the pairs now keep every
+  route out (runs/release-1.2.rst).
+- The clock slew at the register pins rose from 104.0 ps in release 1.1 to
+  121.9 ps in release 1.2, against a bar of 150 ps; its cause was not
+  looked into.
+- The placement estimate of the clock tree stage lies above the extracted
+  figures, and the stage's change from 2.35 to 2.44 ns in release 1.1 came
+  with the fabric clock's own taps; its cause was not isolated further.
 
 ## Layout of the repository
 
@@ -191,6 +254,7 @@ Nothing of release 1.1 is open. These weaknesses stand:
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
 | signoff/ | sign-off configuration and the locked limits |
 | eco/ | patches of the ECOs after tape-out, applied by make to a copy of the sources |
+| views/eco1/ | ECO 1's abstract and timing models |
 | views/ | the abstract and the three timing models of the released database, generated by make handoff and copied by make views |
 | doc/ | specification (plan.rst), interface, design review, integration notes, port table |
 | runs/ | run table and records of the runs that decided something |
