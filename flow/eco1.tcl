@@ -174,6 +174,54 @@ foreach count {0 1 2} bit $bits {
     puts "ECO 1: bit $bit takes [$flop getName] ([$pending($bit) getName])"
 }
 
+# Timing on extracted parasitics, at the slow corner for setup and the fast one for hold. Each
+# database is extracted in a session of its own, as in the ECO stage, which also times the
+# register's D inputs; the start database so gives the slack before the change.
+proc endpoint_timing {odb stem} {
+    global flow_dir out bits flop_name
+    set script [open $stem.tcl w]
+    puts $script "source [file normalize [file join $flow_dir common.tcl]]"
+    puts $script "source [file normalize [file join $flow_dir extract.tcl]]"
+    puts $script "read_db [file normalize $odb]"
+    puts $script "write_corner_spefs [file normalize $stem]"
+    puts $script "read_libraries"
+    puts $script "foreach corner {slow fast} { read_spef -corner \$corner [file normalize $stem]_\$corner.spef }"
+    puts $script "set ::clock_tree_built 1"
+    puts $script "read_constraints func"
+    puts $script "set_propagated_clock \[all_clocks\]"
+    foreach bit $bits {
+        set pin [list $flop_name($bit)/D]
+        puts $script "puts \"ECO 1 timing: $bit \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay max -scenes slow -to $pin\] 0\] slack\]\] \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay min -scenes fast -to $pin\] 0\] slack\]\]\""
+    }
+    puts $script "puts \"ECO 1 timing: block \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene slow\] max\]\]\] \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene fast\] min\]\]\]\""
+    close $script
+    if {[catch {exec [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -no_splash -exit \
+                     -threads $::env(NUM_THREADS) $stem.tcl > $out/logs/[file tail $stem]_timing.log 2>@1}]} {
+        error "ECO 1: extraction and timing failed, see $out/logs/[file tail $stem]_timing.log"
+    }
+    set log [open $out/logs/[file tail $stem]_timing.log]
+    set found [dict create]
+    foreach {line key setup hold} [regexp -all -line -inline {^ECO 1 timing: (\S+) (\S+) (\S+)$} [read $log]] {
+        dict set found $key [list $setup $hold]
+    }
+    close $log
+    file delete $stem.tcl
+    if {[dict size $found] != [llength $bits] + 1} {
+        error "ECO 1: the timing session gave [dict size $found] figures, see $out/logs/[file tail $stem]_timing.log"
+    }
+    return $found
+}
+
+# The start database's timing, for the choice of decode nets below and for the report
+set start_timing [endpoint_timing $base/final.odb $out/eco1_start]
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco1_start_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+puts "ECO 1: start database timed on extracted parasitics at [elapsed]"
+
 set address_nets {}
 for {set index 0} {$index < 10} {incr index} {
     lappend address_nets [pin_net [find_inst "u_cdc.address\[$index\]\$"] Q]
@@ -622,25 +670,46 @@ proc drive {inst pin name} {
     return $net
 }
 
-# Nets of the select. A net that gains a pin is routed again whole, so of the copies of a function
-# the one taken is nearest to the logic cluster, each of its pins counting as 20 um more.
+# Nets of the select. A branch to the logic cluster loads the copy's driver, and on release 1.2 a
+# nor3_1 with one load, on the fabric read path, lost 1.1 ns to its 320 um branch. Each copy of a
+# function is judged by its setup slack at the start less its driver's resistance times the
+# branch's wire and pin capacitance. A copy that gains a pin is also routed again whole among
+# fixed neighbours, and a buf_2 copy with six loads left a marker there, so of the copies that
+# keep 1 ns of that slack the one with the fewest pins is taken.
 lassign [centre [dict get $clusters $logic_cluster]] logic_x logic_y
+set wire_capacitance [lindex [lsearch -inline -index 0 $kit(layer_rc) Metal3] 2]
+set tap_margin 1.0
 proc nearest_net {table} {
-    set best ""
+    global block dbu logic_x logic_y wire_capacitance chosen_nets tap_margin
+    if {[dict exists $chosen_nets $table]} {
+        return [dict get $chosen_nets $table]
+    }
+    set copies {}
     foreach name [dict get $::functions_by_table $table] {
-        set net [$::block findNet $name]
+        set net [$block findNet $name]
         set distance 1e30
         foreach iterm [$net getITerms] {
             lassign [[$iterm getInst] getLocation] x y
-            set distance [expr {min($distance, abs($x - $::logic_x) + abs($y - $::logic_y))}]
+            set distance [expr {min($distance, (abs($x - $logic_x) + abs($y - $logic_y)) / double($dbu))}]
         }
-        set score [expr {$distance / $::dbu + 20 * [llength [$net getITerms]]}]
-        if {$best eq "" || $score < [lindex $best 0]} {
-            set best [list $score $net]
-        }
+        set iterm [driver $net]
+        set port [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+        set resistance [expr {$port eq "" ? 0.0 : [get_property $port drive_resistance]}]
+        set added [expr {$resistance * ($distance * $wire_capacitance + 0.005)}]
+        set path [lindex [find_timing_paths -path_delay max -scenes slow -through [get_nets $name] -group_path_count 1] 0]
+        set slack [expr {$path eq "" ? 10.0 : [get_property $path slack]}]
+        set pins [llength [$net getITerms]]
+        # Copies that keep the margin sort by pins, the others after them by what they keep
+        set rank [expr {$slack - $added >= $tap_margin ? $pins : 1000 - ($slack - $added)}]
+        lappend copies [list $rank $net $slack $added $distance $pins]
     }
-    lindex $best 1
+    lassign [lindex [lsort -real -index 0 $copies] 0] rank net slack added distance pins
+    puts [format "ECO 1: decode net %s: %d pins, %.0f um from the cluster, slack %+.3f ns less %.3f ns for the branch" \
+        [$net getName] $pins $distance $slack $added]
+    dict set chosen_nets $table $net
+    return $net
 }
+set chosen_nets [dict create]
 
 # The edit
 set used {}
@@ -842,13 +911,14 @@ proc route_session {names tag} {
     set log [open $log_file]
     set text [read $log]
     close $log
+    set markers [expr {$failed && [regexp {ECO 1 route: [0-9]+ router markers} $text]}]
     foreach line [split $text "\n"] {
-        if {[string match "ECO 1 route:*" $line] || [string match "Error:*" $line]} {
+        if {[string match "ECO 1 route:*" $line] || (!$markers && [string match "Error:*" $line])} {
             puts $line
         }
     }
     file delete $patched_def
-    if {$failed && [regexp {ECO 1 route: [0-9]+ router markers} $text]} {
+    if {$markers} {
         return 0
     }
     if {$failed} {
@@ -1062,53 +1132,14 @@ if {[llength $differ]} {
 set wiring_result "$compared unchanged nets compared in the DEF, all wired as at the start; components, pins, special nets and vias identical"
 puts "ECO 1: wiring check: $wiring_result"
 
-# Timing on extracted parasitics, at the slow corner for setup and the fast one for hold. Each
-# database is extracted in a session of its own, as in the ECO stage, which also times the
-# register's D inputs; the start database so gives the slack before the change.
-proc endpoint_timing {odb stem} {
-    global flow_dir out bits flop_name
-    set script [open $stem.tcl w]
-    puts $script "source [file normalize [file join $flow_dir common.tcl]]"
-    puts $script "source [file normalize [file join $flow_dir extract.tcl]]"
-    puts $script "read_db [file normalize $odb]"
-    puts $script "write_corner_spefs [file normalize $stem]"
-    puts $script "read_libraries"
-    puts $script "foreach corner {slow fast} { read_spef -corner \$corner [file normalize $stem]_\$corner.spef }"
-    puts $script "set ::clock_tree_built 1"
-    puts $script "read_constraints func"
-    puts $script "set_propagated_clock \[all_clocks\]"
-    foreach bit $bits {
-        set pin [list $flop_name($bit)/D]
-        puts $script "puts \"ECO 1 timing: $bit \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay max -scenes slow -to $pin\] 0\] slack\]\] \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay min -scenes fast -to $pin\] 0\] slack\]\]\""
-    }
-    puts $script "puts \"ECO 1 timing: block \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene slow\] max\]\]\] \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene fast\] min\]\]\]\""
-    close $script
-    if {[catch {exec [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -no_splash -exit \
-                     -threads $::env(NUM_THREADS) $stem.tcl > $stem.log 2>@1}]} {
-        error "ECO 1: extraction and timing failed, see $stem.log"
-    }
-    set log [open $stem.log]
-    set found [dict create]
-    foreach {line key setup hold} [regexp -all -line -inline {^ECO 1 timing: (\S+) (\S+) (\S+)$} [read $log]] {
-        dict set found $key [list $setup $hold]
-    }
-    close $log
-    file delete $stem.tcl
-    if {[dict size $found] != [llength $bits] + 1} {
-        error "ECO 1: the timing session gave [dict size $found] figures, see $stem.log"
-    }
-    return $found
-}
-
 set extract_odb $out/eco1_extract.odb
 write_db $extract_odb
-set after [endpoint_timing $extract_odb $out/eco1]
-set before [endpoint_timing $base/final.odb $out/eco1_start]
+set end_timing [endpoint_timing $extract_odb $out/eco1]
 file delete $extract_odb {*}[glob -nocomplain $out/eco1_start_*.spef]
 set endpoint_table {}
 foreach key [concat $bits block] {
-    lassign [dict get $before $key] setup_before hold_before
-    lassign [dict get $after $key] setup_after hold_after
+    lassign [dict get $start_timing $key] setup_before hold_before
+    lassign [dict get $end_timing $key] setup_after hold_after
     set what [expr {$key eq "block" ? "whole block, mode func" : "[string map {\\ {}} $flop_name($key)]/D"}]
     lappend endpoint_table [format "%-34s setup %+7.3f -> %+7.3f ns, hold %+7.3f -> %+7.3f ns" $what \
         $setup_before $setup_after $hold_before $hold_after]
@@ -1116,12 +1147,18 @@ foreach key [concat $bits block] {
 foreach line $endpoint_table {
     puts "ECO 1: before -> after: $line"
 }
+foreach key [concat $bits block] {
+    lassign [dict get $end_timing $key] setup hold
+    if {$setup < 0 || $hold < 0} {
+        puts "Warning: ECO 1: [expr {$key eq "block" ? "the block" : "bit $key"}] fails timing after the change:\
+              setup $setup ns, hold $hold ns"
+    }
+}
+
+# The constraints stay as read at the start; the new parasitics replace the start's
 foreach corner {slow fast} {
     read_spef -corner $corner $out/eco1_$corner.spef
 }
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
 
 set timing {}
 set timing_file $reports/eco1_paths.rpt

@@ -128,7 +128,8 @@ foreach name $route_nets {
     }
 }
 if {$markers} {
-    error "ECO 1 route: $markers router markers, see $markers_file"
+    puts "ECO 1 route: $markers router markers, see $markers_file"
+    error "ECO 1 route: $markers router markers"
 }
 write_def $def_out
 puts "ECO 1 route: 0 router markers, [expr {[clock seconds] - $start}] s"

@@ -43,21 +43,60 @@ does. Three gates do:
      - true at
    * - eco1_select_1
      - nor2
-     - ``_041435_`` (outside 0x010 to 0x01F), ``net2089`` (bits 2 to 0 not all 0)
+     - ``_041435_`` (outside 0x010 to 0x01F) and a net true where bits 2 to 0 are not all 0
      - 0x010, 0x018
    * - eco1_state
      - xor2
-     - eco1_select_1 and a copy of ``_050469_`` (0x010 alone)
+     - eco1_select_1 and a net true at 0x010 alone
      - 0x018
    * - eco1_state_n
      - nand2
-     - eco1_select_1 and a copy of ``reg_address[3]``
+     - eco1_select_1 and address bit 3
      - every address but 0x018
 
-Of several copies of one function the stage takes the one nearest to the
-logic cluster, counting each of its pins as 20 um more, since a net that
-gains a pin is routed again whole. On release 1.2 that gave the unbuffered
-``_050468_``, ``_050469_`` and ``reg_address[3]``.
+The stage times the start database on extracted parasitics first, and
+judges each copy of a function by its setup slack less its driver's
+resistance times the new branch's capacitance. Taking the nearest copies
+with the fewest pins (``_050468_`` and ``_050469_``, each with one load)
+cost the fabric read path 1.7 ns on release 1.2, since a nor3_1 then drove
+a 320 um branch, and the change missed setup by 0.29 ns. A net that gains a
+pin is also routed again whole among fixed neighbours, where a buf_2 copy
+with six loads left a marker. So of the copies that keep 1 ns of their
+slack the one with the fewest pins is taken. On release 1.2 these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - net
+     - pins
+     - distance to the cluster
+     - slack at the start
+     - branch delay (estimate)
+   * - outside 0x010 to 0x01F
+     - ``_041435_``
+     - 2
+     - 141 um
+     - +2.935 ns
+     - 0.404 ns
+   * - bits 2 to 0 not all 0
+     - ``net2095``
+     - 4
+     - 232 um
+     - +3.252 ns
+     - 0.074 ns
+   * - address 0x010
+     - ``net1683``
+     - 3
+     - 299 um
+     - +2.615 ns
+     - 0.187 ns
+   * - address bit 3
+     - ``reg_address[3]``
+     - 2
+     - 170 um
+     - +2.699 ns
+     - 0.226 ns
 
 The count registers lie about 900 um south of the read path. The cluster
 nearest to them drives the three long nets, one bit from the buf_4 and two
