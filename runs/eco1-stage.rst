@@ -240,25 +240,40 @@ ECO stage and says nothing of the change.
      - 0
      - 91,405, all as at the start
      - 6 min 23 s
+   * - release 1.2
+     - 69 (231 um), 56 (216 um), past 68 and 57 with covered outputs
+     - 12
+     - 28, one a tie net released after a marker
+     - 0
+     - 91,413, all as at the start
+     - 8 min 12 s, 12 min with GDS, hand-off views and simulation
 
-On release 1.1 with the added clusters the new paths keep 6.2 ns of setup
-and 0.48 ns of hold, and the change costs the read data register 0.25 to
-0.34 ns of setup, as the table of eco1.txt shows:
+On release 1.2 the count paths keep 5.8 ns of setup and 0.61 ns of hold at
+their corners, and the worst slack into the read data register falls by
+0.38 to 0.67 ns, on the fabric read path, whose data now detours through
+cluster 69. The block's worst slack stays where it was (eco1.txt):
 
 ::
 
-  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.435 ->  +1.096 ns, hold  +0.256 ->  +0.258 ns
-  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.214 ->  +0.964 ns, hold  +0.285 ->  +0.285 ns
-  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.365 ->  +1.081 ns, hold  +0.285 ->  +0.285 ns
-  whole block, mode func             setup  +0.072 ->  +0.071 ns, hold  +0.035 ->  +0.035 ns
+  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.489 ->  +0.823 ns, hold  +0.256 ->  +0.258 ns
+  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.476 ->  +1.100 ns, hold  +0.282 ->  +0.282 ns
+  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.453 ->  +0.879 ns, hold  +0.285 ->  +0.287 ns
+  whole block, mode func             setup  +0.103 ->  +0.103 ns, hold  +0.036 ->  +0.036 ns
 
-Sign-off's own ``frozen`` check, from a configuration of our own with
-``keep`` on ports, placement, base layers, clock tree, pins, pin order and
-outline and ``layers`` on TopMetal1, TopVia1, TopVia2 and TopMetal2, found
-0 changes in all 11 items and 29 nets rerouted. Its ``routing`` and
-``antenna`` checks passed on the same result. ``make eco1-check`` passed
-with 199,488 vectors, 169 of them differing from the start netlist, all at
-STATE with the load on.
+The long count nets are 1,038 to 1,099 um, and their drivers' output
+transition is at most 0.63 ns at the slow corner (the inv_2 of bit 3). On
+release 1.1 with the added clusters the change cost the register 0.25 to
+0.34 ns (+1.435 to +1.096 ns on bit 2), and the block's setup went from
++0.072 to +0.071 ns.
+
+Sign-off's ``frozen``, ``routing`` and ``antenna`` checks passed on both
+results. On release 1.2 they ran with the [frozen] table of
+signoff/ofdmrx_eco1.toml against the release database, and ``frozen``
+found 0 changes in all 11 items, no cell added, removed, resized or moved,
+and 27 nets rerouted. ``make eco1-check`` passed on
+both with 199,488 vectors, 169 of them differing from the start netlist,
+all at STATE with the load on. ``make spare-report`` with the stage's list
+of used spares passed on the release 1.2 result.
 
 The change touches Metal1 to Metal5 and Via1 to Via4, with the vias
 Via1_XY, Via1_YY, Via2_YX, Via3_XY and Via4_YX, and leaves Cont, TopVia1,
@@ -270,9 +285,9 @@ What is not checked
 - The free-output test for spares is a rule of thumb (one Via1 place with
   its Metal2 pad clear of other nets); the router may still find no way
   out, and the stage then stops on the marker.
-- Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run,
-  and only on the prototype. DRC, LVS, ``slack``, ``electrical`` and
-  ``equiv`` were not run on an ECO result.
+- Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run
+  on the results. DRC, LVS, ``slack``, ``electrical`` and ``equiv`` were
+  not, and neither was the bench on the ECO netlist.
 - The released spare tie nets are the one exception to keeping every other
   net's wires, and the list names each.
 - The simulation checks the D inputs of ``u_cdc.rdata[4:2]`` only, with the
