@@ -193,7 +193,9 @@ proc endpoint_timing {odb stem} {
         set pin [list $flop_name($bit)/D]
         puts $script "puts \"ECO 1 timing: $bit \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay max -scenes slow -to $pin\] 0\] slack\]\] \[format %.3f \[get_property \[lindex \[find_timing_paths -path_delay min -scenes fast -to $pin\] 0\] slack\]\]\""
     }
-    puts $script "puts \"ECO 1 timing: block \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene slow\] max\]\]\] \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene fast\] min\]\]\]\""
+    foreach corner {slow fast} {
+        puts $script "puts \"ECO 1 timing: block_$corner \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene $corner\] max\]\]\] \[format %.3f \[sta::time_sta_ui \[sta::worst_slack_scene \[sta::find_scene $corner\] min\]\]\]\""
+    }
     close $script
     if {[catch {exec [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -no_splash -exit \
                      -threads $::env(NUM_THREADS) $stem.tcl > $out/logs/[file tail $stem]_timing.log 2>@1}]} {
@@ -206,7 +208,7 @@ proc endpoint_timing {odb stem} {
     }
     close $log
     file delete $stem.tcl
-    if {[dict size $found] != [llength $bits] + 1} {
+    if {[dict size $found] != [llength $bits] + 2} {
         error "ECO 1: the timing session gave [dict size $found] figures, see $out/logs/[file tail $stem]_timing.log"
     }
     return $found
@@ -701,11 +703,15 @@ proc nearest_net {table} {
         set pins [llength [$net getITerms]]
         # Copies that keep the margin sort by pins, the others after them by what they keep
         set rank [expr {$slack - $added >= $tap_margin ? $pins : 1000 - ($slack - $added)}]
-        lappend copies [list $rank $net $slack $added $distance $pins]
+        lappend copies [list $rank $net $slack $added $distance $pins [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]]
     }
-    lassign [lindex [lsort -real -index 0 $copies] 0] rank net slack added distance pins
-    puts [format "ECO 1: decode net %s: %d pins, %.0f um from the cluster, slack %+.3f ns less %.3f ns for the branch" \
-        [$net getName] $pins $distance $slack $added]
+    set copies [lsort -real -index 0 $copies]
+    foreach copy $copies {
+        lassign $copy rank net slack added distance pins driver master
+        puts [format "ECO 1: decode candidate %s from %s (%s): %d pins, %.0f um from the cluster, slack %+.3f ns less %.3f ns for the branch%s" \
+            [$net getName] $driver $master $pins $distance $slack $added [expr {$copy eq [lindex $copies 0] ? ", taken" : ""}]]
+    }
+    set net [lindex $copies 0 1]
     dict set chosen_nets $table $net
     return $net
 }
@@ -768,8 +774,19 @@ set count_net(4) [gate $count_cluster inv2 [list A $pending(4)] eco1_count_n_4]
 
 # Each bit's read input becomes read AND NOT (STATE AND count). At STATE the old input equals the
 # load enable, so the register loads the count there and keeps its hold.
+# Bit 2's return to its hold gate is some 250 um long, and on release 1.2 its a21oi_1 drove it with
+# a 0.55 ns slew, so the cluster's buf_4 drives it where that spare is free.
 set read_n [gate $logic_cluster inv2 [list A $read(2)] eco1_read_n_2]
-set new_read(2) [gate $logic_cluster a21oi [list A1 $select A2 $count_net(2) B1 $read_n] eco1_read_2]
+set return_buffers [lmap inst [dict get $clusters $logic_cluster] {
+    expr {[string match spare_${logic_cluster}_buf4_* [$inst getName]] && [output_free $inst] ? $inst : [continue]}
+}]
+if {[llength $return_buffers]} {
+    set merged [gate $logic_cluster a21oi [list A1 $select A2 $count_net(2) B1 $read_n] eco1_merge_2]
+    set new_read(2) [gate $logic_cluster buf4 [list A $merged] eco1_read_2]
+} else {
+    puts "ECO 1: cluster $logic_cluster has no free buf_4, so the a21oi drives bit 2's return"
+    set new_read(2) [gate $logic_cluster a21oi [list A1 $select A2 $count_net(2) B1 $read_n] eco1_read_2]
+}
 
 set read_n [gate $logic_cluster o21ai [list A1 $select_n A2 $count_net(3) B1 $read(3)] eco1_read_n_3]
 set new_read(3) [gate $logic_cluster inv2 [list A $read_n] eco1_read_3]
@@ -1137,20 +1154,20 @@ write_db $extract_odb
 set end_timing [endpoint_timing $extract_odb $out/eco1]
 file delete $extract_odb {*}[glob -nocomplain $out/eco1_start_*.spef]
 set endpoint_table {}
-foreach key [concat $bits block] {
+foreach key [concat $bits block_slow block_fast] {
     lassign [dict get $start_timing $key] setup_before hold_before
     lassign [dict get $end_timing $key] setup_after hold_after
-    set what [expr {$key eq "block" ? "whole block, mode func" : "[string map {\\ {}} $flop_name($key)]/D"}]
+    set what [expr {[string match block_* $key] ? "whole block, func, [string range $key 6 end]" : "[string map {\\ {}} $flop_name($key)]/D"}]
     lappend endpoint_table [format "%-34s setup %+7.3f -> %+7.3f ns, hold %+7.3f -> %+7.3f ns" $what \
         $setup_before $setup_after $hold_before $hold_after]
 }
 foreach line $endpoint_table {
     puts "ECO 1: before -> after: $line"
 }
-foreach key [concat $bits block] {
+foreach key [concat $bits block_slow block_fast] {
     lassign [dict get $end_timing $key] setup hold
     if {$setup < 0 || $hold < 0} {
-        puts "Warning: ECO 1: [expr {$key eq "block" ? "the block" : "bit $key"}] fails timing after the change:\
+        puts "Warning: ECO 1: [expr {[string match block_* $key] ? "the block at the [string range $key 6 end] corner" : "bit $key"}] fails timing after the change:\
               setup $setup ns, hold $hold ns"
     }
 }
