@@ -43,21 +43,60 @@ does. Three gates do:
      - true at
    * - eco1_select_1
      - nor2
-     - ``_041435_`` (outside 0x010 to 0x01F), ``net2089`` (bits 2 to 0 not all 0)
+     - ``_041435_`` (outside 0x010 to 0x01F) and a net true where bits 2 to 0 are not all 0
      - 0x010, 0x018
    * - eco1_state
      - xor2
-     - eco1_select_1 and a copy of ``_050469_`` (0x010 alone)
+     - eco1_select_1 and a net true at 0x010 alone
      - 0x018
    * - eco1_state_n
      - nand2
-     - eco1_select_1 and a copy of ``reg_address[3]``
+     - eco1_select_1 and address bit 3
      - every address but 0x018
 
-Of several copies of one function the stage takes the one nearest to the
-logic cluster, counting each of its pins as 20 um more, since a net that
-gains a pin is routed again whole. On release 1.2 that gave the unbuffered
-``_050468_``, ``_050469_`` and ``reg_address[3]``.
+The stage times the start database on extracted parasitics first, and
+judges each copy of a function by its setup slack less its driver's
+resistance times the new branch's capacitance. Taking the nearest copies
+with the fewest pins (``_050468_`` and ``_050469_``, each with one load)
+cost the fabric read path 1.7 ns on release 1.2, since a nor3_1 then drove
+a 320 um branch, and the change missed setup by 0.29 ns. A net that gains a
+pin is also routed again whole among fixed neighbours, where a buf_2 copy
+with six loads left a marker. So of the copies that keep 1 ns of their
+slack the one with the fewest pins is taken. On release 1.2 these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - net
+     - pins
+     - distance to the cluster
+     - slack at the start
+     - branch delay (estimate)
+   * - outside 0x010 to 0x01F
+     - ``_041435_``
+     - 2
+     - 141 um
+     - +2.935 ns
+     - 0.404 ns
+   * - bits 2 to 0 not all 0
+     - ``net2095``
+     - 4
+     - 232 um
+     - +3.252 ns
+     - 0.074 ns
+   * - address 0x010
+     - ``net1683``
+     - 3
+     - 299 um
+     - +2.615 ns
+     - 0.187 ns
+   * - address bit 3
+     - ``reg_address[3]``
+     - 2
+     - 170 um
+     - +2.699 ns
+     - 0.226 ns
 
 The count registers lie about 900 um south of the read path. The cluster
 nearest to them drives the three long nets, one bit from the buf_4 and two
@@ -201,25 +240,40 @@ ECO stage and says nothing of the change.
      - 0
      - 91,405, all as at the start
      - 6 min 23 s
+   * - release 1.2
+     - 69 (231 um), 56 (216 um), past 68 and 57 with covered outputs
+     - 12
+     - 28, one a tie net released after a marker
+     - 0
+     - 91,413, all as at the start
+     - 8 min 12 s, 12 min with GDS, hand-off views and simulation
 
-On release 1.1 with the added clusters the new paths keep 6.2 ns of setup
-and 0.48 ns of hold, and the change costs the read data register 0.25 to
-0.34 ns of setup, as the table of eco1.txt shows:
+On release 1.2 the count paths keep 5.8 ns of setup and 0.61 ns of hold at
+their corners, and the worst slack into the read data register falls by
+0.38 to 0.67 ns, on the fabric read path, whose data now detours through
+cluster 69. The block's worst slack stays where it was (eco1.txt):
 
 ::
 
-  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.435 ->  +1.096 ns, hold  +0.256 ->  +0.258 ns
-  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.214 ->  +0.964 ns, hold  +0.285 ->  +0.285 ns
-  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.365 ->  +1.081 ns, hold  +0.285 ->  +0.285 ns
-  whole block, mode func             setup  +0.072 ->  +0.071 ns, hold  +0.035 ->  +0.035 ns
+  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.489 ->  +0.823 ns, hold  +0.256 ->  +0.258 ns
+  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.476 ->  +1.100 ns, hold  +0.282 ->  +0.282 ns
+  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.453 ->  +0.879 ns, hold  +0.285 ->  +0.287 ns
+  whole block, mode func             setup  +0.103 ->  +0.103 ns, hold  +0.036 ->  +0.036 ns
 
-Sign-off's own ``frozen`` check, from a configuration of our own with
-``keep`` on ports, placement, base layers, clock tree, pins, pin order and
-outline and ``layers`` on TopMetal1, TopVia1, TopVia2 and TopMetal2, found
-0 changes in all 11 items and 29 nets rerouted. Its ``routing`` and
-``antenna`` checks passed on the same result. ``make eco1-check`` passed
-with 199,488 vectors, 169 of them differing from the start netlist, all at
-STATE with the load on.
+The long count nets are 1,038 to 1,099 um, and their drivers' output
+transition is at most 0.63 ns at the slow corner (the inv_2 of bit 3). On
+release 1.1 with the added clusters the change cost the register 0.25 to
+0.34 ns (+1.435 to +1.096 ns on bit 2), and the block's setup went from
++0.072 to +0.071 ns.
+
+Sign-off's ``frozen``, ``routing`` and ``antenna`` checks passed on both
+results. On release 1.2 they ran with the [frozen] table of
+signoff/ofdmrx_eco1.toml against the release database, and ``frozen``
+found 0 changes in all 11 items, no cell added, removed, resized or moved,
+and 27 nets rerouted. ``make eco1-check`` passed on
+both with 199,488 vectors, 169 of them differing from the start netlist,
+all at STATE with the load on. ``make spare-report`` with the stage's list
+of used spares passed on the release 1.2 result.
 
 The change touches Metal1 to Metal5 and Via1 to Via4, with the vias
 Via1_XY, Via1_YY, Via2_YX, Via3_XY and Via4_YX, and leaves Cont, TopVia1,
@@ -231,9 +285,9 @@ What is not checked
 - The free-output test for spares is a rule of thumb (one Via1 place with
   its Metal2 pad clear of other nets); the router may still find no way
   out, and the stage then stops on the marker.
-- Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run,
-  and only on the prototype. DRC, LVS, ``slack``, ``electrical`` and
-  ``equiv`` were not run on an ECO result.
+- Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run
+  on the results. DRC, LVS, ``slack``, ``electrical`` and ``equiv`` were
+  not, and neither was the bench on the ECO netlist.
 - The released spare tie nets are the one exception to keeping every other
   net's wires, and the list names each.
 - The simulation checks the D inputs of ``u_cdc.rdata[4:2]`` only, with the
