@@ -112,7 +112,7 @@ and its mix fixes a different gate pair for each bit:
      - new B1
    * - 2
      - eco1_count_2 (buf_4)
-     - inv_2 on the old B1, then a21oi (A1 eco1_state, A2 count)
+     - inv_2 on the old B1, then a21oi (A1 eco1_state, A2 count), then buf_4
      - eco1_read_2
    * - 3
      - eco1_count_n_3 (inv_2)
@@ -124,7 +124,11 @@ and its mix fixes a different gate pair for each bit:
        A1 left on a tie low
      - eco1_read_4
 
-Together with the select this takes 12 spare cells from two clusters, no
+Bit 2's return to its hold gate is about 250 um long, and the a21oi_1 alone
+drove it with a 0.55 ns slew at the slow corner, so the logic cluster's
+buf_4 drives it where that spare's output is free.
+
+Together with the select this takes 13 spare cells from two clusters, no
 flop. A spare's open output has no wire that kept it reachable, and on a
 first try on release 1.2 the router left shorts at the outputs of an o21ai
 and an inverter that other nets covered with Metal2. The stage therefore
@@ -132,12 +136,12 @@ takes a spare only if each of its outputs has a place for a Via1 whose
 Metal2 pad keeps 0.21 um from every other net's Metal2, and a cluster only
 if it holds enough such spares. On that database this passed over the
 nearest clusters of both ends (172 and 101 um away) for the next ones (231
-and 216 um). The stage lifts each used input off its tie net and leaves every other
-spare input tied. A mux A1 that sits on the cluster's tie high is moved to a
-tie low. The database refuses connections to dont_touch cells and nets, so
-a used spare loses dont_touch while its pins are connected and gets it back
-after, as the spare report wants of every spare gate, and each tie net is
-opened for its own edit and closed again.
+and 216 um). The stage lifts each used input off its tie net and leaves
+every other spare input tied. A mux A1 that sits on the cluster's tie high
+is moved to a tie low. The database refuses connections to dont_touch cells
+and nets, so a used spare loses dont_touch while its pins are connected and
+gets it back after, as the spare report wants of every spare gate, and each
+tie net is opened for its own edit and closed again.
 
 Routing
 -------
@@ -242,23 +246,70 @@ ECO stage and says nothing of the change.
      - 6 min 23 s
    * - release 1.2
      - 69 (231 um), 56 (216 um), past 68 and 57 with covered outputs
-     - 12
-     - 28, one a tie net released after a marker
+     - 13
+     - 30, one a tie net released after a marker
      - 0
-     - 91,413, all as at the start
-     - 8 min 12 s, 12 min with GDS, hand-off views and simulation
+     - 91,412, all as at the start
+     - 8 min 56 s
 
-On release 1.2 the count paths keep 5.8 ns of setup and 0.61 ns of hold at
+On release 1.2 the count paths keep 5.7 ns of setup and 0.58 ns of hold at
 their corners, and the worst slack into the read data register falls by
-0.38 to 0.67 ns, on the fabric read path, whose data now detours through
-cluster 69. The block's worst slack stays where it was (eco1.txt):
+0.38 to 0.58 ns, on the fabric read path, whose data now detours through
+cluster 69. The block's worst slack stays where it was at both corners
+(eco1.txt):
 
 ::
 
-  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.489 ->  +0.823 ns, hold  +0.256 ->  +0.258 ns
-  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.476 ->  +1.100 ns, hold  +0.282 ->  +0.282 ns
-  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.453 ->  +0.879 ns, hold  +0.285 ->  +0.287 ns
-  whole block, mode func             setup  +0.103 ->  +0.103 ns, hold  +0.036 ->  +0.036 ns
+  u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.489 ->  +0.974 ns, hold  +0.256 ->  +0.255 ns
+  u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.476 ->  +1.095 ns, hold  +0.282 ->  +0.282 ns
+  u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.453 ->  +0.878 ns, hold  +0.285 ->  +0.287 ns
+  whole block, func, slow            setup  +0.103 ->  +0.103 ns, hold  +0.154 ->  +0.154 ns
+  whole block, func, fast            setup  +3.552 ->  +3.552 ns, hold  +0.036 ->  +0.036 ns
+
+The stage was run three times on release 1.2. The first run tapped the
+nearest decode copies. The nand2_1 on ``_050468_`` and the nor3_1 on
+``_050469_`` then drove 263 and 325 um of new wire, and ``_050469_`` rose
+from 0.007 to 0.067 pF and took 1.10 ns with a 1.31 ns slew, which every
+bit's read multiplexer behind it saw. The second run took the copies by
+timing, which left those two nets alone and gave 0.9 to 1.3 ns back. The
+third added the buf_4 on bit 2's return, which was then the worst of the
+three. The read data register's setup at the slow corner, from 1.489,
+1.476 and 1.453 ns at the start, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - select taps
+     - spares used
+     - nets rerouted
+     - setup, bits 2, 3, 4
+     - block setup and hold
+   * - nearest copies
+     - ``_041435_``, ``_050468_``, ``_050469_``, ``reg_address[3]``
+     - 12
+     - 28
+     - -0.097, -0.200, -0.292 ns
+     - -0.292, +0.036 ns
+   * - copies by timing
+     - ``_041435_``, ``net2095``, ``net1683``, ``reg_address[3]``
+     - 12
+     - 28
+     - +0.823, +1.100, +0.879 ns
+     - +0.103, +0.036 ns
+   * - and buf_4 on bit 2's return
+     - as above
+     - 13
+     - 30
+     - +0.974, +1.095, +0.878 ns
+     - +0.103, +0.036 ns
+
+The block's setup is the slow corner's and its hold the fast corner's. In
+the last run the other corners gave +3.552 ns of setup (fast) and +0.154 ns
+of hold (slow), before and after. A separate STA session on that result's
+database and parasitics gave the same setup and hold on the three
+endpoints as the stage, and the committed stage wrote the same final.def
+and final.v again in 9 min 23 s.
 
 The long count nets are 1,038 to 1,099 um, and their drivers' output
 transition is at most 0.63 ns at the slow corner (the inv_2 of bit 3). On
@@ -266,14 +317,16 @@ release 1.1 with the added clusters the change cost the register 0.25 to
 0.34 ns (+1.435 to +1.096 ns on bit 2), and the block's setup went from
 +0.072 to +0.071 ns.
 
-Sign-off's ``frozen``, ``routing`` and ``antenna`` checks passed on both
-results. On release 1.2 they ran with the [frozen] table of
-signoff/ofdmrx_eco1.toml against the release database, and ``frozen``
-found 0 changes in all 11 items, no cell added, removed, resized or moved,
-and 27 nets rerouted. ``make eco1-check`` passed on
-both with 199,488 vectors, 169 of them differing from the start netlist,
-all at STATE with the load on. ``make spare-report`` with the stage's list
-of used spares passed on the release 1.2 result.
+Sign-off's ``frozen``, ``routing`` and ``antenna`` checks passed on the
+prototype and on the second release 1.2 run (12 spares). There they ran
+with the [frozen] table of signoff/ofdmrx_eco1.toml against the release
+database, and ``frozen`` found 0 changes in all 11 items, no cell added,
+removed, resized or moved, and 27 nets rerouted. ``make spare-report`` with
+the stage's list of used spares passed on that run. ``make eco1-check``
+passed on the prototype and on the second and last release 1.2 runs with
+199,488 vectors, 169 of them differing from the start netlist, all at STATE
+with the load on. On the last run (13 spares) only the stage's own checks
+and ``make eco1-check`` were run.
 
 The change touches Metal1 to Metal5 and Via1 to Via4, with the vias
 Via1_XY, Via1_YY, Via2_YX, Via3_XY and Via4_YX, and leaves Cont, TopVia1,
@@ -286,8 +339,12 @@ What is not checked
   its Metal2 pad clear of other nets); the router may still find no way
   out, and the stage then stops on the marker.
 - Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run
-  on the results. DRC, LVS, ``slack``, ``electrical`` and ``equiv`` were
-  not, and neither was the bench on the ECO netlist.
+  on the results, and not on the last release 1.2 run with the buf_4.
+  DRC, LVS, ``slack``, ``electrical`` and ``equiv`` were not, and neither
+  was the bench on the ECO netlist.
+- The old B1 nets still detour through cluster 69, each 30 to 110 um longer
+  than at the start. Logic in the cluster nearest the hold gates, or split
+  over two clusters, was not tried.
 - The released spare tie nets are the one exception to keeping every other
   net's wires, and the list names each.
 - The simulation checks the D inputs of ``u_cdc.rdata[4:2]`` only, with the
