@@ -430,7 +430,9 @@ E1 to E5 are that review's findings.
        reference of ``equiv``, and nothing is swept.
      - sign-off checks ``equiv`` and ``frozen`` of the ECO configuration,
        and the spare report's list of used spares
-     - ECO1_E1
+     - passes: 13 spare cells of two clusters build the change, nothing is
+       swept, and ``equiv`` of the ECO configuration passes against the
+       resynthesized patched RTL (runs/eco1.rst)
    * - E2
      - A plain detailed route after the change rips up neighbours and
        clock wires as well, and fixed wires or dont_touch do not stop it.
@@ -442,7 +444,11 @@ E1 to E5 are that review's findings.
        table names every layer and via that the change leaves alone.
      - sign-off check ``frozen`` (``layers``, ``clock_tree``) and the ECO
        record
-     - ECO1_E2
+     - passes: the stage routes 28 changed nets and one spare tie net (29,
+       as ``frozen`` counts them) and finds the other 91,412 nets wired as
+       at the start; ``frozen`` of the
+       ECO configuration passes with ``layers`` on Cont, TopVia1,
+       TopMetal1, TopVia2 and TopMetal2 (runs/eco1.rst)
    * - E3
      - The ECO configuration must include the locked limits of its own
        name, and the lock held only the limits of ``ofdmrx``.
@@ -537,7 +543,10 @@ through the departures and reported the faults P1 to P8.
        new path would be mended with spares or by the route.
      - the ECO stage's own checks and the sign-off check ``slack`` of the
        ECO configuration
-     - ECO1_P4
+     - passes on the second placement of ECO 1: no cell sized or inserted,
+       read-data setup +0.878 ns at worst and the block's slack unchanged.
+       The first placement, which took the nearest decode copies, missed
+       setup by 0.292 ns (runs/eco1.rst)
    * - P5
      - A cluster had no constant 1, which a used flop without reset needs
        on ``RESET_B``.

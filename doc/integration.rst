@@ -600,5 +600,6 @@ count and from the register address. Its hand-off views are in
 release 1.2 word for word, and the models' arcs move by at most 12 ps at
 the slow corner (7 and 6 ps at the typical and fast corners), since the
 ports, their registers and the clock tree are untouched. The read-data
-path inside the block is longer, and its setup misses by 0.292 ns (the ECO 1
-record, runs/eco1-stage.rst), so ECO 1 is not signed off.
+path inside the block is longer: the fabric's read-data register keeps
++0.878 ns of setup at worst, against 1.45 ns before, and the block's slack
+is that of release 1.2 (+0.103 ns setup, +0.036 ns hold; runs/eco1.rst).

@@ -3,14 +3,16 @@ ECO 1 run
 
 ECO 1 (STATE[4:2] reads the number of pending maps) was built on the
 release 1.2 database in the same clean clone as that release
-(runs/release-1.2.rst), beside the release's sign-off run, and then
-signed off with its own configuration, signoff/ofdmrx_eco1.toml. The stage
-and how it works are in ECO 1, the physical stage (runs/eco1-stage.rst).
-The layout with the spare clusters in red and the 27 rerouted nets in blue
-is img/routed_eco1.png.
+(runs/release-1.2.rst), beside the release's sign-off run, and signed off
+with its own configuration, signoff/ofdmrx_eco1.toml. The stage and how it
+works are in ECO 1, the physical stage (runs/eco1-stage.rst). Two
+placements of the change were made. The first missed setup on the
+read-data register, and the second, which picks its taps by slack, is the
+result. The layout of the second with the spare clusters in red and its
+rerouted nets in blue is img/routed_eco1.png.
 
-The stage
----------
+The first placement
+-------------------
 
 The stage found the logic by query and built it from two clusters, 56 next
 to the map table's count and 69 near the read-data register::
@@ -59,10 +61,8 @@ each bit's read data to cluster 69 and back adds the spare gate and two
 wires of about 200 um. The nearest clusters to the hold gates (172 um) had
 spare outputs covered by other nets' Metal2, which the stage rejects.
 
-Sign-off
---------
-
-``signoff run signoff/ofdmrx_eco1.toml --record -j 5``::
+Its sign-off run, ``signoff run signoff/ofdmrx_eco1.toml --record -j 5``,
+was stopped once the second placement was ready, after these checks::
 
     PASS  equiv        6 of 6 items passed
     PASS  frozen       11 of 11 items passed
@@ -71,10 +71,8 @@ Sign-off
     PASS  lvs          11 of 11 items passed
     PASS  routing      6 of 6 items passed
 
-ECO1_SIGNOFF_REST
-
-The miss stands in signoff/pending. The own checks of the ECO, run by
-``make own-checks-eco1`` in the same clone:
+The own checks of the first placement, run by ``make own-checks-eco1`` in
+the same clone:
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +99,92 @@ The miss stands in signoff/pending. The own checks of the ECO, run by
    * - ``make spare-report`` with the used spares
      - PASS, 12 spares named as used, every other spare tied and FIXED
 
+The second placement
+--------------------
+
+From 106cccc the stage judges every copy of a decode function by its start
+slack less the delay that the new branch adds to its driver, and takes the
+fewest pins among the copies that keep 1 ns. From c7a3b51 the worst bit's
+return to its hold gate is driven from the logic cluster's spare buf_4.
+The taps are now ``_041435_``, ``net2095`` (from a buf_4), ``net1683``
+(from a buf_2) and ``reg_address[3]``::
+
+    ECO 1: decode candidate _050468_ from _109727_ (sg13g2_nand2_1): 2 pins, 230 um from the cluster, slack +0.992 ns less 0.424 ns for the branch
+    ECO 1: decode candidate net2095 from load_slew2104 (sg13g2_buf_4): 4 pins, 232 um from the cluster, slack +3.252 ns less 0.074 ns for the branch, taken
+    ECO 1: 13 spare cells used, 22 ties lifted
+    ECO 1: 29 nets changed pins, 28 of them to route at 2:41
+    ECO 1: wiring check: 91412 unchanged nets compared in the DEF, all wired as at the start; components, pins, special nets and vias identical
+    ECO 1: before -> after: u_cdc.rdata[2]$_DFFE_PP_/D         setup  +1.489 ->  +0.974 ns, hold  +0.256 ->  +0.255 ns
+    ECO 1: before -> after: u_cdc.rdata[3]$_DFFE_PP_/D         setup  +1.476 ->  +1.095 ns, hold  +0.282 ->  +0.282 ns
+    ECO 1: before -> after: u_cdc.rdata[4]$_DFFE_PP_/D         setup  +1.453 ->  +0.878 ns, hold  +0.285 ->  +0.287 ns
+    ECO 1: before -> after: whole block, func, slow            setup  +0.103 ->  +0.103 ns, hold  +0.154 ->  +0.154 ns
+    ECO 1: before -> after: whole block, func, fast            setup  +3.552 ->  +3.552 ns, hold  +0.036 ->  +0.036 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first placement
+     - second placement
+   * - spares used, ties lifted
+     - 12, 21
+     - 13, 22 (``spare_69_buf4_0`` added)
+   * - nets rerouted
+     - 26 and one spare tie net
+     - 28 and one spare tie net (29 in ``frozen``)
+   * - setup, ``u_cdc.rdata[2]`` / ``[3]`` / ``[4]``
+     - -0.097 / -0.200 / -0.292 ns
+     - +0.974 / +1.095 / +0.878 ns
+   * - block setup, slow corner / hold, fast corner
+     - -0.292 / +0.036 ns
+     - +0.103 / +0.036 ns
+
+The stage took 8 minutes and its hand-off views 4 more. Its sign-off run,
+``signoff run signoff/ofdmrx_eco1.toml --record -j 8`` with the views of
+this placement committed (343d93a), gave::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 303 of 43619 compare points rest on 20000 random cycles ...
+    figures: ... power_mw=82.181 period_ns=8.7 setup_slack_ns=0.10273 hold_slack_ns=0.036221 ...
+    SIGNOFF PASS ofdmrx_eco1: 30 passed; not applicable: lock, levels, faults, record
+
+``frozen`` gives cells_added, cells_removed, cells_moved and cells_resized
+0 and nets_rerouted 29: the 28 nets the stage routed and the spare tie net
+it released after a marker against it, each listed with its reason in
+reports/eco1.txt. ``record`` wrote the ECO's figures to runs/signoff.csv.
+The run took 52 minutes, most of it the DRC deck's extra rules.
+
+The own checks of the second placement (``make own-checks-eco1`` beside
+the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - ``make scan-check`` on the ECO's final.v, chains against the release
+     - PASS, 9 chains shift exactly, the traced chains equal the release's
+       flop for flop
+   * - ``make xcheck`` on the resynthesized patched RTL and the ECO's final.v
+     - PASS on both
+   * - ``make result1``, ECO final.v against sky130 synthesized from the patched RTL
+     - PASS, 29,642 cycles identical on every output pin but scan_out
+   * - ``make port-table`` on the ECO's final.v against doc/port_table.rst
+     - the same table
+   * - ``make latency-check`` on the patched copy
+     - PASS, 11 runs
+   * - ``make clock-check`` with the ECO's SPEF
+     - PASS, mean 2.062 ns, spread 0.379 ns, port registers -71 to +38 ps
+   * - ``make model-check-views`` on the ECO's views
+     - PASS, 24 rows within 5 ps
+   * - ``make spare-report`` with the 13 used spares
+     - PASS, every other spare tied and FIXED
+
 What failed on the way
 ----------------------
 
@@ -116,5 +200,4 @@ What failed on the way
   kit path in the stage's key and ran the stage a second time (a2d0158
   keys it on the release's kit).
 
-Not run: ``signoff run --release`` on the ECO configuration, which cannot
-pass with the open miss.
+Not run: ``signoff run --release`` on the ECO configuration.

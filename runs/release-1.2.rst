@@ -131,3 +131,135 @@ and the ECO stage stopped after its first round::
 path end of the same search, which the insertion had freed. Release 1.1
 never had two such endpoints in one round. From 4992e31 the stage collects
 every failing endpoint, its driver and transition before it inserts.
+
+Results
+-------
+
+From 4992e31 the ECO stage ran three rounds (14 cells in all, setup +0.006,
++0.041 and +0.103 ns after them), and the build went on to the
+hand-off views and ``make -k -j2 signoff-command own-checks`` with
+``--record``::
+
+    SIGNOFF FAIL ofdmrx (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
+    figures: ... cell_area_um2=1.7131e+06 wire_length_um=5.6705e+06 power_mw=82.178 period_ns=8.7 setup_slack_ns=0.10292 hold_slack_ns=0.036221 ...
+
+``rebuilt`` compared the new views with the committed ones of release 1.1.
+Of the own checks only ``make clock-check`` failed::
+
+    Clock check: FAIL spare_1_flop_0/CLK has no arrival of a rising clock edge
+    Clock check: FAIL 61 more clock pins have no arrival
+
+The 71 spare flops are clocked by a tie. The check counts them apart from
+23b9071 and then passed on the same database (mean 2.061 ns, spread
+0.379 ns). With the views and runs/signoff.csv committed (879be9a),
+``signoff run --release -j 6`` on the same build gave::
+
+    SIGNOFF PASS ofdmrx: 30 passed; not applicable: lock, frozen, levels, faults
+
+in 39 minutes, beside the ECO 1 runs. It leaves out the DRC deck's extra
+rules, as sign-off does at a release of over 10,000 cells; the plain run
+had them, with no marker, in 2,949 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack, slow corner (func)
+     - +0.072 ns
+     - +0.103 ns
+   * - hold slack, fast / slow / typical corner
+     - +0.035 / +0.145 / +0.079 ns
+     - +0.036 / +0.154 / +0.083 ns
+   * - core clock mean register arrival, slow corner
+     - 2.13 ns
+     - 2.06 ns
+   * - core clock register arrival, max minus min
+     - 0.46 ns (1.96 to 2.41 ns)
+     - 0.38 ns (1.90 to 2.28 ns)
+   * - clock slew at register pins, typical corner
+     - 104.0 ps
+     - 121.9 ps
+   * - clock power / total power
+     - 23.2 / 82.1 mW
+     - 23.2 / 82.2 mW
+   * - placed cells, cell area
+     - 91,226, 1.698 mm2
+     - 92,421 with 1,207 spares (91,214 without), 1.713 mm2
+   * - utilization (clock check)
+     - 0.609
+     - 0.612
+   * - wire length
+     - 5.64 m
+     - 5.67 m
+   * - static IR drop
+     - 0.13% (1.51 mV)
+     - 0.09% (1.05 mV)
+   * - port registers from the mean arrival, slow corner
+     - -128 to +61 ps
+     - -71 to +38 ps
+   * - router markers, DRC, LVS, antennas
+     - 0, 0, clean, 0
+     - 0, 0, clean, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - ``make scan-check`` on final.v
+     - PASS, 9 chains shift exactly, 71 tied spare flops left off the chains
+   * - ``make xcheck`` on synth.v and final.v
+     - PASS on both, 453 core and 197 fabric cycles
+   * - ``make result1`` on final.v
+     - PASS, 29,642 cycles identical on every output pin but scan_out
+   * - ``make port-table`` on final.v
+     - 12 sky130 and 8 IHP memories, 241 clock gates in each build, 330
+       copies, and the 1,136 spares of the netlist named apart
+   * - ``make latency-check``
+     - PASS, 11 runs
+   * - ``make clock-check`` with the hand-off SPEF
+     - FAIL on the spare flops in the build, PASS from 23b9071 (above)
+   * - ``make model-check-views``
+     - PASS, 24 rows within 5 ps
+   * - ``make spare-report``
+     - PASS, 71 clusters, 1,207 cells, 15,072 um2 (0.89% of 1.695 mm2),
+       every row point within 220.5 um, median 107.8 um
+   * - ``make tie-report``
+     - 2,235 tie nets to standard cells, none over 80 um (76.7 um), and 370
+       to macro pins, 89 over 80 um (110.2 um)
+
+The worst paths of the release database are in paths_release_1.2.txt, and
+its layout with the clusters drawn over it in
+img/routed_spares_release_1.2.png.
+
+How the build ran
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - commit
+     - minutes
+   * - synthesis to detailed route, stopped at its gate
+     - b8142f7
+     - 61
+   * - placement to the ECO stage, stopped in it
+     - a5eeeac
+     - 58
+   * - ECO stage (three rounds), finish, GDS and views
+     - 4992e31
+     - 26
+   * - ``signoff run --record`` and the own checks side by side
+     - 4992e31
+     - 49
+
+The clock tree stage ran once per build on the placement of that build.
+While the sign-off ran, a start of the ECO 1 targets in the same clone
+with another thread count rebuilt the floorplan, power grid and global
+placement (byte for byte the same databases) and began the placement
+again before it was stopped. The stage keys were set back and no later
+database was touched (ECO 1 run, What failed on the way). ``make signoff``
+was not run as one command on the final commit of this release.

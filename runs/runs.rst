@@ -452,26 +452,37 @@ parasitics.
      - Release 1.2 run (The second build)
    * - ECO stage reads every path before inserting
      - 4992e31
-     - sign-off run
+     - sign-off run, SIGNOFF PASS at the release run
      - +0.103
      - 0
      - +0.036
      - 0
-     - see the record
-     - see the record
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 92,421 placed with 1,207 spares
      - 61.2% (clock check)
      - Release 1.2 run (Results)
-   * - ECO 1 on the release 1.2 database, first attempt
+   * - ECO 1, first placement: nearest decode copies
      - a2d0158
-     - sign-off run of ofdmrx_eco1
-     - -0.292 (ECO stage, extracted)
-     -
+     - sign-off run of ofdmrx_eco1, stopped
+     - -0.292
+     - -0.630
      - +0.036
      - 0
-     - see the record
-     - no cell added, removed or moved
+     - LVS clean, routing passes
+     - 0 cells added, removed or moved
      -
-     - ECO 1, the physical stage (Runs)
+     - ECO 1 run (The first placement)
+   * - ECO 1, second placement: decode taps by slack, a spare buf_4 on bit 2
+     - eb45c58
+     - sign-off run of ofdmrx_eco1, SIGNOFF PASS
+     - +0.103
+     - 0
+     - +0.036
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 0 cells added, removed, moved or resized, 29 nets rerouted
+     - 61.3%
+     - ECO 1 run (The second placement)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires

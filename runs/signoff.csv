@@ -14,3 +14,18 @@ ofdmrx,setup_slack_ns,0.102918
 ofdmrx,synth_cells,74170
 ofdmrx,timed_endpoints,71449
 ofdmrx,wire_length_um,5.67051e+06
+ofdmrx_eco1,bench_subcarriers_per_kcycle,1000
+ofdmrx_eco1,cell_area_um2,1.71308e+06
+ofdmrx_eco1,core_area_um2,4.75605e+06
+ofdmrx_eco1,core_aspect_ratio,1.80022
+ofdmrx_eco1,die_area_um2,4.85564e+06
+ofdmrx_eco1,excepted_endpoints,32846
+ofdmrx_eco1,exceptions,12
+ofdmrx_eco1,hold_slack_ns,0.036221
+ofdmrx_eco1,max_delays_ns,68.7
+ofdmrx_eco1,period_ns,8.7
+ofdmrx_eco1,power_mw,82.1814
+ofdmrx_eco1,setup_slack_ns,0.102728
+ofdmrx_eco1,synth_cells,74238
+ofdmrx_eco1,timed_endpoints,71449
+ofdmrx_eco1,wire_length_um,5.67605e+06

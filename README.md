@@ -26,17 +26,22 @@ the committed views, which were still release 1.1's. Every own check
 passed except the clock check, which failed on the 71 spare flops that no
 clock reaches and passed on the same database once it counted them apart
 (23b9071). With the views and the record committed (879be9a),
-`signoff run --release` on the same build gave RELEASE_VERDICT.
+`signoff run --release -j 6` on the same build gave `SIGNOFF PASS ofdmrx:
+30 passed`, the record among them, so release 1.2 is **signed off**. The
+release run leaves out the DRC deck's extra rules (a release of over
+10,000 cells); the `make signoff` run had them, with no marker.
 
 ECO 1 makes STATE[4:2] read the number of pending maps. It is a metal-only
-change on the routed release 1.2 database, built from 12 spare cells of two
-clusters, and it is **not signed off**. Its sign-off run (signoff/ofdmrx_eco1.toml)
-passes `frozen` (no cell added, removed or moved, the clock tree and the
-untouched layers as they were) and `equiv` against the resynthesized
-patched RTL, but fails `slack`: the read-data register misses setup by
-0.292 ns on the path from the register address, which had 1.45 ns to spare
-before the change. The miss stands in signoff/pending with its cause
-(ECO 1 below).
+change on the routed release 1.2 database, built from 13 spare cells of two
+clusters, and it is **signed off**: its sign-off run in the same clone
+(`signoff run signoff/ofdmrx_eco1.toml --record -j 8`, with its views
+committed at 343d93a) gave `SIGNOFF PASS ofdmrx_eco1: 30 passed`. Among
+them are `frozen` (0 cells added, removed, moved or resized, 29 nets
+rerouted, the clock tree and the untouched layers as they were), `equiv`
+against the resynthesized patched RTL, and `slack` (+0.103 ns, the
+read-data register +0.878 ns). Every own check of the ECO passed. A first
+placement of the change had missed setup by 0.292 ns (ECO 1 below).
+`signoff run --release` was not run on the ECO configuration.
 
 Release 1.1 (commit a19908c) is signed off. Its whole `make signoff` from a
 clean clone of 7796817, one command on 8 threads, took 2 h 17 min and gave
@@ -57,31 +62,31 @@ run. The bars of releases 1.1 and 1.2 keep the figures of release 1.0 and
 
 | target | specification or bar | release 1.0 | release 1.1 | release 1.2 | ECO 1 | from |
 |---|---|---|---|---|---|---|
-| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.058 ns | +0.072 ns | +0.103 ns | ECO1_SETUP | `signoff run` |
-| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | ECO1_HOLD | `signoff run` |
-| core clock mean register arrival, slow corner | at most 2.5 ns | 4.24 ns | 2.13 ns | 2.06 ns | ECO1_CLOCK_MEAN | `make clock-check` with the hand-off SPEF |
-| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | 0.38 ns (1.90 to 2.28 ns) | ECO1_CLOCK_SPREAD | as above |
-| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 60.1 mW | 23.2 mW | 23.2 mW | ECO1_CLOCK_POWER | `signoff run` |
-| total power, sustained workload | at most 95 mW (goal) | 119.8 mW | 82.1 mW | 82.2 mW | ECO1_POWER | `signoff run` |
+| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.058 ns | +0.072 ns | +0.103 ns | +0.103 ns (the read-data register +0.878 ns) | `signoff run` |
+| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | `signoff run` |
+| core clock mean register arrival, slow corner | at most 2.5 ns | 4.24 ns | 2.13 ns | 2.06 ns | 2.06 ns | `make clock-check` with the hand-off SPEF |
+| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.90 to 2.28 ns) | as above |
+| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 60.1 mW | 23.2 mW | 23.2 mW | 23.2 mW | `signoff run` |
+| total power, sustained workload | at most 95 mW (goal) | 119.8 mW | 82.1 mW | 82.2 mW | 82.2 mW | `signoff run` |
 | throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | bench workload run |
 | latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
-| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | the same | ECO1_LATENCY | `make latency-check` |
+| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | the same | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
 | instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | 74,170 synthesized, 91,226 placed without fill | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | the same cells | `signoff run` (placed cells less the spares) |
-| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | none | none | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 12 used, the rest tied (ECO1_SPARES) | `make spare-report` |
+| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | none | none | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 13 used, every other spare tied and FIXED | `make spare-report` |
 | outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | the same outline, 60.9% routed | the same outline, 61.2% routed | the same | floorplan and `make clock-check` |
 | routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | `signoff run` |
 | global routing | no overflow | 0 | 0 | 0 | not run (only the changed nets are routed) | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | ECO1_DRC | `signoff run` |
-| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | ECO1_ANTENNA | `signoff run` |
-| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV) | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | ECO1_IR | `signoff run` |
-| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | 121.9 ps | ECO1_SLEW | `signoff run` |
-| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | -71 to +38 ps | ECO1_PORTS | `make clock-check` |
-| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | passes | ECO1_FANOUT | `signoff run` |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
+| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
+| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV) | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.09% (1.05 mV) | `signoff run` |
+| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | 121.9 ps | 121.9 ps | `signoff run` |
+| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | -71 to +38 ps | -71 to +38 ps | `make clock-check` |
+| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | passes | passes | `signoff run` |
 | longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | 110 um (89 of 370 over 80 um, median 63 um) | the same | `make tie-report` on each release's final.odb |
 | longest tie net to standard cells | at most 80 um (release 1.2) | not measured | 474 um (1 over 80 um) | 76.7 um (none over 80 um) | the same | `make tie-report` |
 | scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | the same, and 71 tied spare flops counted apart | the same chains, flop for flop | `make scan-check` on final.v |
-| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | the same | ECO1_RESULT1 | `make result1` on final.v |
-| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | the same, and the spares named apart | ECO1_PORT_TABLE | `make port-table` on final.v |
+| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | the same | the same, against sky130 synthesized from the patched RTL | `make result1` on final.v |
+| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | the same, and the spares named apart | the same table | `make port-table` on final.v |
 
 Result 1 leaves scan_out out, since only the IHP netlist drives it from its
 chains. NUM_TAPS is 2. Every value from 2 to 5 gives about twice the
@@ -160,21 +165,21 @@ need only the sources on that copy, and CI runs them too.
 The layout change is flow/eco1.tcl, run by `make eco1` on release 1.2's
 final database. It finds the read-data register of the fabric, its hold
 gates, the map table's count and existing address decode nets by query,
-and builds "STATE selected ? count bit : old bit" for each bit from 12
-spare cells of clusters 56 and 69, lifting 21 ties. It routes the 27 nets
-whose pins changed in a session of their own in which every other net is
-held as special wiring, and splices the new wiring back, so the other
-91,413 nets keep their wires exactly. No cell is added, removed or moved.
-The new wiring uses Metal1 to Metal5 and Via1 to Via4, so nine masks
-change. runs/eco1-stage.rst has the logic, the nets and the figures, and
+and builds "STATE selected ? count bit : old bit" for each bit from 13
+spare cells of clusters 56 and 69, lifting 22 ties. It picks each decode
+tap by its slack less the delay its new branch adds, and drives the
+longest return to a hold gate from a spare buf_4. It routes the 28 of
+the 29 changed nets that need wires, and one spare tie net next to them,
+in a session of their own in which every other net is held as special wiring, and splices
+the new wiring back, so the other 91,412 nets keep their wires exactly. No
+cell is added, removed or moved. The new wiring uses Metal1 to Metal5 and
+Via1 to Via4, so nine masks change. The read-data register keeps +0.878 ns
+of setup at worst (+1.453 ns before), and the block's slack is that of
+release 1.2. A first placement of the change, which took the nearest copy
+of each decode net, loaded a NOR3_1 and a NAND2_1 on the read
+multiplexer's critical path and missed setup by 0.292 ns. runs/eco1.rst
+and runs/eco1-stage.rst have the logic, the nets and the figures, and
 runs/img/routed_eco1.png the layout with the new nets in blue.
-
-ECO 1 is not signed off. Its new logic taps an address decode net driven
-by a NOR3_1 on the read multiplexer's critical path and takes the read
-data 230 um to the nearest usable cluster and back, which costs the path
-from the register address (8.7 ns, fabric payload to core) 1.74 ns where it
-had 1.45 ns. A second attempt that picks its taps by slack and drives the
-long nets from spare buffers is under way and not part of this result.
 
 ## Hand-off
 
@@ -203,11 +208,10 @@ estimates).
 
 ## Open items and weaknesses
 
-Nothing of release 1.2 is open. ECO 1 is open on setup (signoff/pending):
-
-- `ofdmrx_eco1:slack`: the read-data register `u_cdc.rdata[4:2]` misses
-  setup by up to 0.292 ns on the path from `u_cdc.address` after the change
-  (ECO 1 above). Only one placement of the change was made and signed off.
+Nothing of release 1.2 or ECO 1 is open, and signoff/pending is empty.
+Not done: `signoff run --release` on the ECO configuration, and one
+uninterrupted `make signoff` of both from a clean clone of the final
+commit.
 
 These weaknesses stand:
 
@@ -226,10 +230,11 @@ These weaknesses stand:
 - The detailed router gives no marker for an open net, so the route and ECO
   stages' gates (router markers and antenna nets) do not see one. Opens are
   found only by the sign-off run (`routing`, `lvs`), as on 91d7feb.
-- The spare clusters meet their 250 um reach, yet ECO 1's nearest usable
-  cluster lay 231 um from the read-data register, too far for a path with
-  1.45 ns of slack. A spare flop cannot be used without a ninth load on a
-  leaf of the tree and a scan change (doc/design_review.rst, P1).
+- ECO 1's nearest usable cluster lay 231 um from the read-data register, so
+  each bit's read data detours there and back and the register keeps
+  +0.878 ns of the 1.45 ns it had. A spare flop cannot be used without a
+  ninth load on a leaf of the tree and a scan change (doc/design_review.rst,
+  P1).
 - The clock gate copies add enables that cross the middle SRAM pair on
   TopMetal1, and the copies are not placed with the macro column in mind.
   One such enable was routed between the straps of a pair in the first
@@ -275,10 +280,8 @@ its gate (`make ci-place`), and `signoff run --early` and the floorplan
 check on the legalized global placement. After those source checks it
 applies the ECO 1 patch and runs the model check and the same sign-off groups
 on the patched copy (`make eco1-model-check eco1-function`). The source
-checks and the flow run side by side; from a clean clone of commit 4516150,
-with an empty HOME, CI took 366 s. With the ECO 1 checks, `make ci
-NUM_THREADS=4` on four cores at ae4d704, with empty build/ofdmrx and
-build/ofdmrx_eco1, took 554 s.
+checks and the flow run side by side. From a clean clone of eb45c58 with an
+empty HOME, CI took 376 s.
 
 | target | what it does |
 |---|---|
@@ -292,9 +295,13 @@ build/ofdmrx_eco1, took 554 s.
 | `make eco` | setup, hold and transition repair on the routed database, on extracted parasitics |
 | `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin map |
 | `make views` | checks the abstract and copies it and the Liberty models into views/ |
-| `make signoff` | layout to GDS and the hand-off views, then `signoff run` and the own checks side by side |
+| `make signoff` | release 1.2 and ECO 1 to GDS and their hand-off views, then `signoff run` on both configurations and the own checks side by side |
 | `make tie-report` | spans of the tie nets on build/ofdmrx/final.odb, to macro pins and to standard cells |
-| `make own-checks` | scan shift, four-state, Result 1, port table, latency, clock and timing-model checks |
+| `make spare-report` | spare clusters on build/ofdmrx/final.odb: contents, ties, placement, reach (also on ECO 1, with its used spares) |
+| `make eco1-src`, `make eco1-function` | ECO 1's patched copy of the sources, and the sign-off groups on it |
+| `make eco1`, `make eco1-check` | ECO 1 on the release database with its hand-off views in build/ofdmrx_eco1, and a simulation of its read inputs |
+| `make eco1-views` | checks ECO 1's abstract and copies it and its timing models into views/eco1 |
+| `make own-checks`, `make own-checks-eco1` | scan shift, four-state, Result 1, port table, latency, clock, timing-model and spare checks, on the release and on ECO 1 (chains and port table compared with the release's) |
 
 The build folder is `build/`, and every stage starts again only when the
 content of its inputs changes.
