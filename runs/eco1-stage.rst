@@ -338,10 +338,11 @@ What is not checked
 - The free-output test for spares is a rule of thumb (one Via1 place with
   its Metal2 pad clear of other nets); the router may still find no way
   out, and the stage then stops on the marker.
-- Only sign-off's ``frozen``, ``routing`` and ``antenna`` checks were run
-  on the results, and not on the last release 1.2 run with the buf_4.
-  DRC, LVS, ``slack``, ``electrical`` and ``equiv`` were not, and neither
-  was the bench on the ECO netlist.
+- In the runs above only sign-off's ``frozen``, ``routing`` and
+  ``antenna`` checks were run. The whole sign-off of the ECO configuration,
+  the bench on the ECO netlist (``gatesim``) among it, ran later on the
+  last placement, built again in the release's clean clone, and passed
+  (ECO 1 run).
 - The old B1 nets still detour through cluster 69, each 30 to 110 um longer
   than at the start. Logic in the cluster nearest the hold gates, or split
   over two clusters, was not tried.
