@@ -280,8 +280,8 @@ its gate (`make ci-place`), and `signoff run --early` and the floorplan
 check on the legalized global placement. After those source checks it
 applies the ECO 1 patch and runs the model check and the same sign-off groups
 on the patched copy (`make eco1-model-check eco1-function`). The source
-checks and the flow run side by side. From a clean clone of eb45c58 with an
-empty HOME, CI took 376 s.
+checks and the flow run side by side. From a clean clone of 5d3216d with an
+empty HOME, CI took 280 s.
 
 | target | what it does |
 |---|---|
