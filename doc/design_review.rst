@@ -69,7 +69,8 @@ Worked cases
        toggle handshake this happens at any reset length.
      - high
      - Four-phase handshake in which the fabric side drops its request when
-       it aborts. Core reset of at least 80 ns.
+       it aborts. Core reset of at least 80 ns, four fabric periods and
+       three core periods, whichever is longest.
      - resets
      - passes: resets
    * - R5
@@ -214,7 +215,8 @@ These cases were not given a severity.
      - A reset during a register transfer could change the payload while the
        other domain was sampling it.
      - Payload registers have no reset and are loaded only when a transfer
-       starts. The fabric reset lasts at least 80 ns so that the core can
+       starts. The fabric reset lasts at least 80 ns, four fabric periods
+       and three core periods, whichever is longest, so that the core can
        finish and drop its acknowledge.
      - resets (reset started in each cycle of a transfer)
      - passes: resets

@@ -182,7 +182,11 @@ Clocks and resets
 The two clocks are asynchronous and need no phase or frequency relation at
 the chip level. The block crosses between them only through its register
 handshake and synchronizers, and every crossing is bounded inside the block
-to one core period with no hold check.
+to one core period. In functional mode no hold check is made between the
+clocks. In shift both come from the tester in phase, a capture may pulse
+both, and hold between them is timed like any other path. The reset lengths below and the
+spacing of register accesses (the ofdmrx interface, Registers) are given in
+periods of both clocks, so they hold at any ratio.
 
 Each clock drives a tree inside the block. The core clock is distributed
 from a root buffer at its pin through taps of equal depth to a copy of each
@@ -239,16 +243,21 @@ and 0.99 ns at the fast corner (release 1.1: 1.96 to 2.41 ns, mean
 Release 1.0 had a mean of 4.24 ns and a spread of 1.15 ns on the core
 clock at the slow corner.
 
-``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously
-and independently, and each is released inside the block through a
-two-stage synchronizer. No order between them is needed. Each must be held
-low for at least 80 ns: after a core reset the fabric side needs up to four
-fabric edges (80 ns) to see it and drop its request, and after a fabric
-reset the core needs up to three core edges (26 ns) to drop its acknowledge
-(the ofdmrx specification, Clocks, resets and modes). While the core is in
-reset, every AHB access to the block ends with an ERROR response. A fabric
-reset alone leaves the core running with its registers unchanged, and
-``ahb_hreadyout`` stays low until the first fabric cycle after its release.
+``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
+independently, and each is released inside the block through a two-stage
+synchronizer. No order between them is needed. Each must be held low for at
+least 80 ns, four fabric periods and three core periods, whichever is longest.
+After a core reset the fabric side needs up to four fabric edges to see it and
+drop its request, and after a fabric reset the core needs up to three core
+edges to drop its acknowledge, 80 ns and 26 ns at the rated clocks (the ofdmrx
+specification, Clocks, resets and modes). While the core is in reset, every
+AHB access to the block ends with an ERROR response, and so can an access
+whose address phase ends within a few cycles of its release (the ofdmrx
+specification, Core reset alone). A fabric reset alone leaves the core running
+with its registers unchanged. ``ahb_hreadyout`` stays low until the first
+fabric cycle after its release, and ``irq`` is low from the assertion of
+``fab_rst_n`` until a few fabric cycles after its release (the ofdmrx
+interface, Ports).
 In test mode the synchronizers are bypassed, and both resets must stay
 high through scan shift and capture (see Scan).
 

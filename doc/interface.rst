@@ -29,7 +29,8 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, at least 80 ns
+     - core reset, active low, at least 80 ns, four fabric periods and three
+       core periods, whichever is longest
    * - ``sc_valid``
      - in
      - 1
@@ -104,7 +105,8 @@ Ports
      - in
      - 1
      - async
-     - fabric reset, active low, at least 80 ns
+     - fabric reset, active low, at least 80 ns, four fabric periods and three
+       core periods, whichever is longest
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
        ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
        ``ahb_hwdata[31:0]``, ``ahb_hready``
@@ -121,7 +123,10 @@ Ports
      - out
      - 1
      - fabric
-     - any enabled status flag is set
+     - any enabled status flag is set. Low while ``fab_rst_n`` is asserted,
+       and follows the flags again from the fifth rising ``fab_clk`` edge
+       after ``fab_rst_n`` rises (the sixth when the rise falls in the setup
+       and hold window of an edge).
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -170,7 +175,8 @@ A subcarrier is taken in each cycle in which ``sc_valid`` is high. If
 presented in cycles c + LLR_DELAY to c + LLR_DELAY + 799, with ``llr_sos`` in
 the first, whatever the input rate and the map. A burst is dropped, and
 nothing is presented for it, when it would start less than 800 cycles after
-the previous burst.
+the previous burst, or when LLR_DELAY is too short for the pipeline
+(ofdmrx specification, Output scheduler).
 
 Example: with LLR_DELAY = 2,800 and symbols back to back from cycle 100,
 symbol 0 leaves in cycles 2,900 to 3,699 and symbol 1 in 3,700 to 4,499.
@@ -202,22 +208,24 @@ sets the flag of the first failed check and counts once:
 
 #. malformed (MAP_MALFORMED): ``map_first`` on beats 1 to 7, ``map_last``
    before beat 7 or missing on beat 7, or a code above 8. A ``map_first`` in
-   the middle of a map drops the partial map and starts a new one. After any
-   other malformed beat, beats are discarded until the next ``map_first``.
-   A beat outside a map also sets this flag, and counts once as a dropped
-   map.
+   the middle of a map drops the partial map and starts a new one. A beat
+   outside a map also sets this flag, and counts once as a dropped map.
+   After any other malformed beat, and after a beat outside a map, the beats
+   are discarded until the next ``map_first``. Discarded beats set no flag
+   and count nothing, so a run of stray beats counts once.
    A beat with both ``map_first`` and ``map_last`` inside an open map drops
    two maps, the open one and the one-beat map it starts, and counts twice.
 #. late or stale (MAP_LATE): its number is behind the next symbol to demap,
    that is, (number - next) mod 256 >= 128.
 #. early (MAP_EARLY): 16 <= (number - next) mod 256 < 128.
-#. out of order (MAP_ORDER): its number is not after the newest pending map's.
+#. out of order (MAP_ORDER): its number is not after the newest pending
+   map's, that is, (number - newest) mod 256 is 0 or at least 128.
 #. full (MAP_FULL): four maps are pending.
 
 Otherwise it is appended to the pending maps. "Next" is the number of the
-symbol after the last burst, or the symbol-number register before the first
-burst after reset. Only presented bursts advance it, so a dropped burst
-leaves it where it was.
+symbol after the last burst, or the symbol-number register until the first
+burst after a core reset or a SYMNUM write. Only presented bursts advance
+it, so a dropped burst leaves it where it was.
 
 Deadline
   A map applies to symbol s if its ``map_last`` beat is presented in cycle
@@ -233,11 +241,15 @@ Swap
 
 Timing of the checks and the swap
   A map is checked, and taken or dropped, in the cycle after its
-  ``map_last`` beat is presented. The swap for a burst whose ``llr_sos`` is
-  presented in cycle b is made in cycle b - 6, and "next" moves on to the
-  symbol after the burst in the same cycle. The deadline of that burst is
-  cycle b - 8, so a map that ends at the deadline is checked in cycle b - 7,
-  and one that ends a cycle later is checked in the cycle of the swap.
+  ``map_last`` beat is presented. The flag and DROPS count of a dropped map
+  are set in the cycle after its check, two cycles after its last beat (for
+  a malformed beat, two cycles after that beat). A beat that drops two maps
+  gives its second count one cycle later. The swap for a burst whose
+  ``llr_sos`` is presented in cycle b is made in cycle b - 6, and "next"
+  moves on to the symbol after the burst in the same cycle. The deadline of
+  that burst is cycle b - 8, so a map that ends at the deadline is checked
+  in cycle b - 7, and one that ends a cycle later is checked in the cycle of
+  the swap.
 
 After a core reset, beats are discarded until the next ``map_first``, and
 that map is taken.
@@ -258,16 +270,23 @@ Every access waits for the core handshake, so a transfer takes a few fabric
 cycles with ``ahb_hreadyout`` low. SEQ is taken like NONSEQ, and every beat
 of a burst is a single transfer with its own wait states. ``ahb_hprot`` is
 not checked. An access while the core is in reset, or one that a core reset
-cuts, gets ERROR after one or more wait cycles.
+cuts, gets ERROR after one or more wait cycles. So can one whose address
+phase ends just after a core reset (ofdmrx specification, Core reset alone).
 
 Let the address phase of a transfer end at fabric clock edge A, at least two
-fabric cycles after the previous transfer ended. The handshake then raises
-its request at edge A + 1, and the core serves the access in the core cycle
-that begins at the second rising ``core_clk`` edge after that request edge.
-A read returns the register values of that cycle, and a write takes effect
-at its end. Because the clocks are asynchronous, a request edge that falls
-within a flop's setup and hold window of a core edge can be taken at that
-core edge or the next, and the access is then served one core cycle later.
+fabric cycles and four core cycles after the previous transfer ended. The
+handshake then raises its request at edge A + 1, and the core serves the
+access in the core cycle that begins at the second rising ``core_clk`` edge
+after that request edge. A read returns the register values of that cycle,
+and a write takes effect at its end. Because the clocks are asynchronous, a
+request edge that falls within a flop's setup and hold window of a core edge
+can be taken at that core edge or the next, and the access is then served
+one core cycle later.
+
+The four core cycles are those the core needs to drop its acknowledge of the
+previous transfer. At the rated clocks two fabric cycles cover them, but with
+a fabric clock of 7.8 ns, or a core clock of 20 ns, they do not, and an
+access that keeps only the two fabric cycles is served later.
 
 Example: with the request edge 3 ns after the core edge that starts cycle c,
 the request passes the two synchronizer stages at the edges that start
@@ -372,7 +391,7 @@ not the running symbol number.
      - RO
      - 0
      - [0] antenna 0 estimate valid; [1] antenna 1 estimate valid; [4:2]
-       pending maps, 0 to 4 (ECO 1, see below)
+       pending maps, 0 to 4 (see below)
    * - 0x400 + 32r + 4i
      - COEF r, i
      - RW, static
@@ -385,78 +404,104 @@ not the running symbol number.
    * - bit
      - flag
      - set when
+     - set in cycle
    * - 0
      - SHORT
      - a start marker ends a symbol before subcarrier 799
+     - c + 3
    * - 1
      - LONG
      - a subcarrier after 799 is dropped
+     - c + 3
    * - 2
      - UNFRAMED
      - a subcarrier before the first start marker is dropped
+     - c + 3
    * - 3
      - MAP_LATE
      - a map is late or stale
+     - L + 2
    * - 4
      - MAP_EARLY
      - a map is too early
+     - L + 2
    * - 5
      - MAP_MALFORMED
      - a map or beat is malformed
+     - B + 2
    * - 6
      - MAP_FULL
      - a map finds four pending
+     - L + 2
    * - 7
      - MAP_ORDER
      - a map is out of order
+     - L + 2
    * - 8
      - BURST_DROP
      - a burst is dropped
+     - b - 7, or s + 5 and later (below)
    * - 9
      - START_FULL
      - a symbol finds the start-time FIFO full
+     - s + 4
    * - 10
      - OVERRUN
      - a read follows the rewrite of its word pair
+     - b + k - 6 (below)
    * - 11
      - SATURATION
      - the combiner clamps a value
+     - c + 23 + w
 
-STATE before and after ECO 1
-  ECO 1 lets the firmware see how full the map queue is, so that it can pace
-  the maps it sends to the header decoder. It changes STATE alone, and every
-  other register and port behaves as before.
+The last column counts from the cycle in which the cause is presented at the
+pins: c for the start marker or subcarrier, L for the last beat of the map
+and B for the malformed beat or the beat outside a map. For a symbol, s is
+the cycle of its subcarrier 799 and b the cycle in which the first beat of
+its burst is due (c + LLR_DELAY, c being its start marker). k is a
+subcarrier, and w is the number of cycles that a subcarrier waits in the
+delay line beyond the least (ofdmrx specification, Delay line), up to
+12N - 1 at full rate and more when the input has gaps. A count in DROPS or
+SATCOUNT is raised in the same cycle as its flag.
 
-  .. list-table::
-     :header-rows: 1
+BURST_DROP
+  A burst due less than 800 cycles after the last burst presented sets the
+  flag in b - 7. A burst whose time has already passed when it reaches the
+  head of the start-time FIFO sets it one cycle after it gets there: in
+  s + 5 when nothing is ahead of it, in b' - 6 when it waits behind a burst
+  whose first beat is due in b', and one cycle after the flag of a burst
+  ahead that was dropped in the same way.
 
-     * - bits
-       - before ECO 1
-       - after ECO 1
-     * - [1:0]
-       - estimate valid flags
-       - estimate valid flags
-     * - [4:2]
-       - 0
-       - number of pending maps, 0 to 4
-     * - [31:5]
-       - 0
-       - 0
+OVERRUN
+  The word pair of subcarriers k and k + 1 (k even) is checked in cycle
+  b + k - 7, and the flag is set in the next cycle. A pair counts as
+  rewritten from cycle x + 25 + w on, where x is the cycle in which the odd
+  subcarrier of the later symbol is presented and w is that subcarrier's
+  wait.
 
-  The count is the map table's own count of pending maps, in the cycle in
-  which the read is served. A map taken in that cycle, and the maps that a
-  swap in that cycle removes, show from the next cycle on. A core reset
-  clears the count with the pending maps.
+  Example: with LLR_DELAY = 3,233 and data symbols back to back from cycle
+  c, subcarrier 1 of symbol 4 is presented in cycle c + 3,201 and counts
+  from c + 3,226, the cycle in which the burst of symbol 0 checks its first
+  pair. Symbol 0 therefore sets OVERRUN in c + 3,227. With
+  LLR_DELAY = 3,232 it does not.
+
+Pending maps
+  STATE[4:2] gives the number of pending maps, 0 to 4, so that the firmware
+  can pace the maps it sends to the header decoder. It is the map table's
+  own count in the cycle in which the read is served. A map taken in that
+  cycle, and the maps that a swap in that cycle removes, show from the next
+  cycle on. A core reset clears the count with the pending maps.
 
   Example: four maps are pending and the swap of a burst removes one of them
   in cycle s. A read served in cycle s returns 4 in [4:2], and one served in
   cycle s + 1 returns 3.
 
 Static registers may be written only while no symbol is in the block (no
-input for LLR_DELAY + 100 cycles). Live registers may be written at any time.
-A counter or flag that is written in the same cycle as the core sets or
-increments it keeps the new event: a flag being set stays set, and a counter
-being cleared reads 1 if it counts in that cycle.
+subcarrier input for LLR_DELAY + 100 cycles). Map beats may still arrive,
+and a SYMNUM write meets their checks as given below. Live registers may be
+written at any time. A counter or flag that is written in the same cycle as
+the core sets or increments it keeps the new event: a flag being set stays
+set, and a counter being cleared reads 1 if it counts in that cycle.
 
 Outcomes where requests meet
   * AHB write against a status update: the set wins, as above.
@@ -465,7 +510,9 @@ Outcomes where requests meet
   * A map completing one cycle after a burst's deadline is checked for
     MAP_FULL against the pending maps that remain after that burst's swap.
   * A STATE read served in the cycle of a swap, or in the cycle in which a
-    map is taken (after ECO 1): it returns the count before either change.
+    map is taken: it returns the count before either change.
+  * A SYMNUM write served in the cycle before a map's check: the map is
+    checked against the old or the new number.
   * A buffer read and write on one macro in one cycle: the write waits one
     cycle; the read is never delayed, and the result at the pins is the same.
   * A reset during a transfer between clocks: a core reset ends the AHB

@@ -46,7 +46,8 @@ Scattered pilots
 
 Continuous pilots
   Every symbol has 16 continuous pilots at register positions. They serve the
-  phase tracker only.
+  phase tracker only. A position that two registers share counts once, and a
+  position of 800 or more is never met.
 
 Reference signs
   An 11-bit register r is loaded with the seed at each start marker. For each
@@ -166,10 +167,24 @@ Estimate valid flags
   and the combiner takes its decision from antenna 0's flag.
 
   A set and a clear act in the cycle in which they happen, and in the same
-  cycle the set wins. If a pilot symbol is cut while subcarrier 799 of the
-  previous pilot symbol is still in the delay line, the flags therefore end
-  set. This is safe because the short symbol has then written nothing. The
+  cycle the set wins. Subcarrier 799 of a pilot symbol sets the flags when
+  it leaves the delay line, at most 12N + 6 cycles after it is presented
+  (see Delay line). A cut pilot symbol clears them 6 cycles after the start
+  marker that ends it is presented. The flags therefore end set when the
+  clear acts no later than the set, that is, when a pilot symbol is cut
+  while subcarrier 799 of the previous pilot symbol is still in the delay
+  line. This is safe because the short symbol has then written nothing. The
   model reports the case as a hazard.
+
+  A cut whose start marker comes more than 12N cycles after subcarrier 799
+  of the previous pilot symbol always clears the flags. For an earlier cut
+  the outcome depends on how long subcarrier 799 waited, which depends on
+  the offsets and the gaps in the input, so it is free. For example, with
+  N = 2, D = 12 and offset 11 at full rate, subcarrier 799 leaves 30 cycles
+  after it is presented. A pilot symbol that follows it back to back and is
+  cut after 23 subcarriers keeps the flags, and one cut after 24 clears
+  them. With offset 0 it leaves after 19 cycles, and the flags survive cuts
+  after 12 subcarriers or fewer.
 
 Combiner
   H is H_new in a pilot symbol, the stored estimate in a data symbol whose
@@ -192,7 +207,7 @@ Combiner
   on the pipeline, so the tests keep clamps away from a cut.
 
 Phase tracker
-  The correlation of a symbol is taken over its 16 continuous pilots,
+  The correlation of a symbol is taken over its continuous pilots,
   C_I = sum s_k z_I(k), C_Q = sum s_k z_Q(k) (s17 each), on the combined
   symbol. A vectoring CORDIC gives its angle a:
 
@@ -315,7 +330,19 @@ Delay line
   the lower edge with offset 11 and D = 12, subcarrier 0 waits for pilot
   12N - 1, so 12N entries are waiting, and at full rate this lag lasts for
   the rest of the burst. The depth is 12N plus the entry and release
-  pipeline (32 entries for N = 2, 44 for N = 3). Each entry is its own clock-gated row.
+  pipeline (32 entries for N = 2, 44 for N = 3). Each entry is its own
+  clock-gated row.
+
+  A subcarrier leaves the delay line, with its window passed to the
+  estimators, 7 cycles after it is presented at the earliest. It leaves
+  later by the cycles it waits at the head, or behind a head that waits. At
+  full rate this wait is at most 12N - 1 cycles, and after the lower edge
+  case above every later subcarrier of the burst waits that long. Input
+  gaps can make it longer, since a head then waits for a pilot that has not
+  arrived.
+  Subcarrier 799 leaves at most 12N + 6 cycles after it is presented,
+  because no entry waits once it has arrived and at most 12N - 1 entries
+  are ahead of it.
 
 Pilot history
   Rotated pilots are kept in a circular history indexed by a pilot count
@@ -388,13 +415,14 @@ Output scheduler
   same. A dropped burst does not become the reference for the next one. A
   head whose time has already passed is popped at once and dropped in the
   same way (BURST_DROP, counted), rather than waiting for the counter to
-  wrap. This
-  happens when it is due at or before the start of the burst ahead of it, or
-  when it was pushed after its own time because LLR_DELAY is shorter than
-  the pipeline. These two cases are the only ones counted in DROPS[15:8].
-  A symbol that finds the FIFO full is dropped and sets START_FULL, without
-  a count. A symbol that completes in the cycle in which the head pops does
-  not find it full.
+  wrap. This happens when it is due at or before the start of the burst
+  ahead of it, or when it was pushed after its own time because LLR_DELAY
+  is shorter than the pipeline. A burst due fewer than 12 cycles after its
+  symbol's subcarrier 799 is presented is pushed after its own time (with
+  no gaps in the symbol, LLR_DELAY below 811). Bursts dropped in these ways
+  are the only ones counted in DROPS[15:8]. A symbol that finds the FIFO
+  full is dropped and sets START_FULL, without a count. A symbol that
+  completes in the cycle in which the head pops does not find it full.
 
   Each entry also carries the symbol number, the pilot flag and the pilot
   offset, so a burst keeps its own number even when LLR_DELAY exceeds 4P.
@@ -451,6 +479,15 @@ Core reset alone
   synchronizer, drops any request and ends an AHB access to the block with an
   ERROR response until the core is out of reset.
 
+  The release takes two core edges through the reset synchronizer, and the
+  fabric side sees it two fabric edges after that. A subcarrier or map beat
+  sampled at the first or second rising ``core_clk`` edge after
+  ``core_rst_n`` rises is therefore dropped, and from the third it is taken
+  (from the fourth when the rise falls in the setup and hold window of an
+  edge). An access whose address phase ends within three core and three
+  fabric cycles after ``core_rst_n`` rises can still get ERROR, and a later
+  one is served.
+
 Fabric reset alone
   Clears the AHB slave and the fabric half of the handshake. The core keeps
   running with its registers unchanged. A write whose request the core had
@@ -458,13 +495,15 @@ Fabric reset alone
   the core never sees a partly cleared address or data.
 
 Minimum lengths
-  Both resets must be held low for at least 80 ns (four fabric periods).
-  For the core reset, the fabric side needs up to three fabric edges (60 ns)
-  to see it through its synchronizer and one more to drop its request, so the
-  request is low before the core leaves reset and could sample it again. For
-  the fabric reset, the core needs up to three core edges (26 ns) to see the
-  request fall and drop its acknowledge, so the fabric side finds the
-  acknowledge low when it leaves reset. Both are covered by 80 ns.
+  Both resets must be held low for at least 80 ns, four fabric periods and
+  three core periods, whichever is longest. For the core reset, the fabric
+  side needs up to three fabric edges to see it through its synchronizer
+  and one more to drop its request, so the request is low before the core
+  leaves reset and could sample it again. For the fabric reset, the core
+  needs up to three core edges to see the request fall and drop its
+  acknowledge, so the fabric side finds the acknowledge low when it leaves
+  reset. At the rated clocks these are 80 ns and 26 ns, both covered by
+  80 ns.
 
 Modes
   ``func`` holds scan_en and test_mode at 0 by case analysis. ``shift`` holds
@@ -1094,9 +1133,12 @@ Ports
 
 Crossings
   The paths between the two clocks are bounded to one core period, and those
-  from each reset pin to one period of its own clock, with no hold check.
-  Each ends in a synchronizer, or in a register that samples a payload the
-  handshake holds steady.
+  from each reset pin to one period of its own clock. The reset paths have
+  no hold check, and the paths between the clocks have none in ``func``. In
+  ``shift`` both clocks come from the tester in phase, so hold between them
+  is timed there and repaired like any other. Each crossing ends in a
+  synchronizer, or in a register that samples a payload the handshake holds
+  steady.
 
 Targets
   After placement the worst setup slack at the slow corner must be within
@@ -1173,8 +1215,8 @@ model. It has the following runs.
      - LLR_DELAY above 4P
      - the overrun flag
 
-ECO 1 (STATE[4:2], the number of pending maps) adds to the registers run.
-The bench predicts the count from the pins by the rules of the interface
+The registers run also covers STATE[4:2], the number of pending maps. The
+bench predicts the count from the pins by the rules of the interface
 document and checks it on every STATE read. The run fills the queue through
 late, early, out-of-order, malformed and full maps, swaps one and two maps at
 a time, drops a burst and resets the core with maps pending. Reads are placed
