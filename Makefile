@@ -4,6 +4,7 @@ include flow/sky130.mk
 include flow/checks.mk
 include flow/eco1.mk
 include flow/eco1_layout.mk
+include flow/eco2.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
@@ -41,9 +42,10 @@ ci-early: $(BUILD)/legal.odb
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-# ECO 1 after the frozen sources' checks, in the same job slot, so that the flow still starts at once
+# The ECOs after the frozen sources' checks, in the same job slot, so that the flow still starts at once
 ci-function: model-check function
 	$(MAKE) eco1-model-check eco1-function
+	$(MAKE) eco2-model-check eco2-function
 
 ci-layout:
 	$(MAKE) ci-place
@@ -56,18 +58,19 @@ ci-layout:
 SIGNOFF_ARGS ?=
 
 # The command and the own checks share no output, so they run side by side.
-# Release 1.2 and ECO 1: both layouts first, then both configurations and the own checks side by
-# side. Each command gets part of the cores.
-SIGNOFF_JOBS ?= 6
+# Release 1.2, ECO 1 and ECO 2: the layouts first, then the three configurations and the own checks
+# side by side. Each command gets part of the cores.
+SIGNOFF_JOBS ?= 4
 
-signoff: gds handoff eco1-handoff eco1-synth
-	@$(MAKE) -k -j3 signoff-command signoff-eco1-command own-checks-all
+signoff: gds handoff eco1-handoff eco1-synth eco2-handoff eco2-synth
+	@$(MAKE) -k -j4 signoff-command signoff-eco1-command signoff-eco2-command own-checks-all
 
 signoff-command:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks-all:
-	@status=0; $(MAKE) own-checks || status=1; $(MAKE) own-checks-eco1 || status=1; exit $$status
+	@status=0; $(MAKE) own-checks || status=1; $(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; exit $$status
 
 own-checks:
 	@status=0; \
