@@ -182,9 +182,8 @@ Clocks and resets
 The two clocks are asynchronous and need no phase or frequency relation at
 the chip level. The block crosses between them only through its register
 handshake and synchronizers, and every crossing is bounded inside the block
-to one core period. In functional mode no hold check is made between the
-clocks. In shift both come from the tester in phase, a capture may pulse
-both, and hold between them is timed like any other path. The reset lengths below and the
+to one core period with no hold check. In scan capture this needs one clock
+at a time (see Scan). The reset lengths below and the
 spacing of register accesses (the ofdmrx interface, Registers) are given in
 periods of both clocks, so they hold at any ratio.
 
@@ -417,7 +416,13 @@ lockup latch is needed.
      - 101
 
 For shift, the tester sets ``test_mode`` to 1 and runs both clocks at
-25 MHz (40 ns), and ``scan_en`` selects shift (1) or capture (0). The
+25 MHz (40 ns), and ``scan_en`` selects shift (1) or capture (0). Every
+capture must pulse ``core_clk`` or ``fab_clk`` alone, never both. Hold is
+not timed between the clocks, and core registers take data from fabric
+flops (the request synchronizer and the registers loaded from the handshake
+payload), whose clock arrives up to 0.8 ns earlier at the fast corner, so a
+capture that pulsed both could take the new value. A pattern set therefore
+has captures of each clock. The
 tester drives the inputs and strobes the outputs 8 ns (20% of the period)
 after the clock edge. A full load takes 1,641 shift cycles. In operation
 ``test_mode`` and ``scan_en`` must be tied to 0.

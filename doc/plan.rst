@@ -508,8 +508,10 @@ Minimum lengths
 Modes
   ``func`` holds scan_en and test_mode at 0 by case analysis. ``shift`` holds
   test_mode, core_rst_n and fab_rst_n at 1, runs both clocks at 25 MHz and
-  leaves scan_en free as a timed input, so that its tree and the capture
-  paths are timed. The tester releases both resets before the first shift
+  leaves scan_en free as a timed input, so that its tree, the chains and the
+  capture paths inside each clock are timed. Every capture pulses
+  ``core_clk`` or ``fab_clk`` alone, never both, because hold between the
+  clocks is not timed. The tester releases both resets before the first shift
   and keeps them high until after the last capture, so no reset edge meets
   a test clock edge, and the reset pins of the registers are not covered by
   scan. Every flop is a scan flop. Chains are stitched by placement, one
@@ -1133,10 +1135,10 @@ Ports
 
 Crossings
   The paths between the two clocks are bounded to one core period, and those
-  from each reset pin to one period of its own clock. The reset paths have
-  no hold check, and the paths between the clocks have none in ``func``. In
-  ``shift`` both clocks come from the tester in phase, so hold between them
-  is timed there and repaired like any other. Each crossing ends in a
+  from each reset pin to one period of its own clock, with no hold check.
+  In ``func`` the clocks are asynchronous. In ``shift`` every capture pulses
+  one of the two clocks alone (Modes), so no edge of one clock captures what
+  an edge of the other launched at the same time. Each crossing ends in a
   synchronizer, or in a register that samples a payload the handshake holds
   steady.
 
@@ -1215,13 +1217,21 @@ model. It has the following runs.
      - LLR_DELAY above 4P
      - the overrun flag
 
-The registers run also covers STATE[4:2], the number of pending maps. The
-bench predicts the count from the pins by the rules of the interface
-document and checks it on every STATE read. The run fills the queue through
+The ECOs' bench, which make builds from the frozen bench and the ECO
+patches, adds to three runs. In the registers run it covers STATE[4:2], the
+number of pending maps. The bench predicts the count from the pins by the
+rules of the interface document and checks it on every STATE read. The run fills the queue through
 late, early, out-of-order, malformed and full maps, swaps one and two maps at
 a time, drops a burst and resets the core with maps pending. Reads are placed
 in the cycle of a swap, of a taken map and of both together, and one cycle
-before and after.
+before and after. The resets run adds a core reset of 80 ns falling in each
+of the eight cycles up to and including a pilot burst's first beat (once
+more with a 20 ns core clock) and one during the phase loop's update, and
+checks that no LLR leaves from the reset on, that the registers read their
+reset values and that the next burst is exact. The overrun run starts with
+LLR_DELAY 820, so that bursts start before their last word pairs are
+written, and expects no flag, then 3,233 (the first value that flags at full
+rate) and 4,500, which flag.
 
 The stimulus keeps to a few timing rules, so that the model and the RTL agree
 whatever the handshake takes. Core reset is held for 16 cycles and followed
