@@ -194,6 +194,34 @@ dict for {name reason} $changed {
     }
 }
 puts "ECO 2: [dict size $changed] nets changed pins, [llength $route_nets] of them to route at [elapsed]"
+
+# A first session finds the held nets that the new wires cannot pass. On ECO 1's database the
+# o21ai's output lay under another net's Metal2, and write_symbol[2]'s new branch met a
+# neighbour's at Metal2 spacing. Each net named in a marker beside a routed one is released once,
+# and routed again with the change.
+if {![route_session $route_nets probe]} {
+    set released {}
+    set report [open $reports/eco1_drt_violations.rpt]
+    foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} [read $report]] {
+        set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+        foreach name $nets {
+            if {$name ni $route_nets} {
+                lappend released $name
+                dict set changed $name "routed again: a marker against [join [lmap other $nets {expr {$other eq $name ? [continue] : $other}}] {, }]"
+            }
+        }
+    }
+    close $report
+    set released [lsort -unique $released]
+    if {![llength $released]} {
+        error "ECO 2: the router left markers between the change's own nets, see $reports/eco1_drt_violations.rpt"
+    }
+    puts "ECO 2: markers against held nets: $released; they are routed with the change"
+    foreach name $released {
+        keep_old_wire [$block findNet $name]
+    }
+    lappend route_nets {*}$released
+}
 set route_nets [route_and_splice $route_nets route]
 
 set antenna_result "no net over the ratio"
