@@ -8,11 +8,15 @@ set_clock_uncertainty -setup 0.50 [get_clocks fab_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fab_clk}]
 
 # Crossings
-# The clocks are asynchronous and every crossing ends in an ofdmrx_sync: its first stage must see the data within one core period
+# Every crossing ends in an ofdmrx_sync or in a register that samples the handshake's steady
+# payload: its first stage must see the data within one core period
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# Hold has no meaning between asynchronous clocks; the bound above stays
+# No hold check between the clocks: in func they are asynchronous, and in shift every capture
+# pulses one of them alone, so no edge of one captures what the other launched at the same time.
+# The bound above stays.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# Same bound from the fabric side: register writes reach the core through ofdmrx_sync
+# Same bound from the fabric side: register writes reach the core through ofdmrx_sync and the
+# payload registers
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks fab_clk] -to [get_clocks core_clk]
-# Hold has no meaning between asynchronous clocks; the bound above stays
+# No hold check between the clocks, for the reason above
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
