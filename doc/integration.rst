@@ -580,8 +580,8 @@ What rests on estimates
   database (the run record Timing model check).
 
 
-Spare cells and ECO 1
-=====================
+Spare cells, ECO 1 and ECO 2
+============================
 
 From release 1.2 the block holds 71 clusters of spare cells (1,207 cells,
 15,072 um2) for changes in metal and via layers alone (the ofdmrx
@@ -605,8 +605,7 @@ the chip, ECO 1 changes one register and no port:
      - after ECO 1
    * - STATE[4:2]
      - 0
-     - number of pending maps, 0 to 4 (the ofdmrx interface, STATE before
-       and after ECO 1)
+     - number of pending maps, 0 to 4 (the ofdmrx interface, Pending maps)
 
 The new logic feeds the fabric's read-data register from the map table's
 count and from the register address. Its hand-off views are in
@@ -617,3 +616,15 @@ ports, their registers and the clock tree are untouched. The read-data
 path inside the block is longer: the fabric's read-data register keeps
 +0.878 ns of setup at worst, against 1.45 ns before, and the block's slack
 is that of release 1.2 (+0.103 ns setup, +0.036 ns hold; runs/eco1.rst).
+
+ECO 2 is a metal-only revision of ECO 1 in the same way, with its wiring
+on Metal1 to Metal5 and Via1 to Via4. It changes no register and no port.
+OVERRUN (STATUS[10]) is no longer set while a burst reads its own symbol
+before that symbol's last word pair is written, which happened with
+LLR_DELAY of about 811 to 838 at full rate (the ofdmrx specification,
+Overrun). Five spare cells of cluster 60 build the change. Its hand-off
+views are in ``views/eco2/`` and ``build/ofdmrx_eco2/handoff/``. The
+abstract is that of release 1.2 word for word, and the timing models'
+values differ from ECO 1's by at most 0.5 ps. The symbol registers' nets
+now run some 300 um to the cluster, and the block's setup slack at the slow
+corner falls from +0.103 to +0.088 ns (runs/eco2.rst).

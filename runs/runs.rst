@@ -483,6 +483,39 @@ parasitics.
      - 0 cells added, removed, moved or resized, 29 nets rerouted
      - 61.3%
      - ECO 1 run (The second placement)
+   * - release 1.3 try: ECO 1 and both mends in the RTL, shift hold repaired in the flow
+     - 5910640 (not landed)
+     - detailed route, stopped
+     - -0.204 (global route)
+     -
+     - +0.026 (global route, func with the cut taken off)
+     - 0
+     - not routed to the end
+     -
+     -
+     - ECO 2 run (first paragraphs)
+   * - ECO 2, first session: markers against two held nets
+     - e9dc850
+     - ECO 2 stage, stopped at its gate
+     -
+     -
+     -
+     - not run
+     - 3 router markers
+     - 0 cells added, removed or moved
+     -
+     - ECO 2 run (The physical stage)
+   * - ECO 2: held nets named in a marker routed with the change
+     - a8ae5a3
+     - sign-off run of ofdmrx_eco2, SIGNOFF PASS
+     - +0.088
+     - 0
+     - +0.036
+     - not run
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 0 cells added, removed, moved or resized, 13 nets rerouted
+     - 61.3%
+     - ECO 2 run (Sign-off)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires

@@ -14,6 +14,24 @@ eight SRAM macros.
 
 ## Status
 
+ECO 2 is the current design. It is a metal-only change on the routed ECO 1
+database, built from 5 spare cells of one cluster, and it mends two faults
+that a check from the ports found: OVERRUN was set while a burst read its
+own symbol before the symbol's last word pair was written (LLR_DELAY of
+about 811 to 838 at full rate), and the assertion a_read_lead fired on a
+core reset between a burst's start and its first beat. The shift mode keeps
+no hold check between the two clocks, now with a true reason: every scan
+capture pulses one clock alone (doc/integration.rst, Scan). It is **signed off**: in a clean clone
+that built release 1.2 and ECO 1 again from 62667fe, `signoff run
+signoff/ofdmrx_eco2.toml --record -j 4` gave `SIGNOFF PASS ofdmrx_eco2: 30
+passed`, among them `frozen` (0 cells added, removed, moved or resized, 14
+nets rerouted), `equiv` against the resynthesized patched RTL and `slack`
+(+0.088 ns setup, +0.036 ns hold). Every own check of ECO 2 passed. In the
+same clone, with the constraints of this commit, release 1.2 gave
+`SIGNOFF PASS ofdmrx: 30 passed` again (runs/eco2.rst). ECO 1's run was
+killed by the kernel for memory while three sign-off runs shared the
+machine, and was started again alone.
+
 Release 1.2 adds 71 clusters of spare cells to the placement of release
 1.1, for changes in metal alone, and shares the design's ties again after
 legalization. It keeps the frozen RTL (commit b90df52, NUM_TAPS 2, all
@@ -51,7 +69,9 @@ The runs and their records are in runs/ (start with runs/runs.rst).
 
 ## Targets and results
 
-Release 1.2 figures are from the sign-off run and the own checks of its
+ECO 2's figures are from its sign-off run and own checks in a clean clone
+that built release 1.2 and ECO 1 again (runs/eco2.rst). Release 1.2
+figures are from the sign-off run and the own checks of its
 `make signoff` (runs/release-1.2.rst), ECO 1's from its own sign-off run
 and own checks in the same clone (runs/eco1-stage.rst), release 1.1's from
 the sign-off runs of the clean build of 76ed27a (runs/release-1.1.rst) and
@@ -60,33 +80,33 @@ and runs/release-1.0.rst). A row that takes a figure elsewhere names its
 run. The bars of releases 1.1 and 1.2 keep the figures of release 1.0 and
 1.1 that the work order named.
 
-| target | specification or bar | release 1.0 | release 1.1 | release 1.2 | ECO 1 | from |
-|---|---|---|---|---|---|---|
-| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.058 ns | +0.072 ns | +0.103 ns | +0.103 ns (the read-data register +0.878 ns) | `signoff run` |
-| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | `signoff run` |
-| core clock mean register arrival, slow corner | at most 2.5 ns | 4.24 ns | 2.13 ns | 2.06 ns | 2.06 ns | `make clock-check` with the hand-off SPEF |
-| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.90 to 2.28 ns) | as above |
-| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 60.1 mW | 23.2 mW | 23.2 mW | 23.2 mW | `signoff run` |
-| total power, sustained workload | at most 95 mW (goal) | 119.8 mW | 82.1 mW | 82.2 mW | 82.2 mW | `signoff run` |
-| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | bench workload run |
-| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
-| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | the same | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
-| instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | 74,170 synthesized, 91,226 placed without fill | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | the same cells | `signoff run` (placed cells less the spares) |
-| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | none | none | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 13 used, every other spare tied and FIXED | `make spare-report` |
-| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | the same outline, 60.9% routed | the same outline, 61.2% routed | the same | floorplan and `make clock-check` |
-| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | `signoff run` |
-| global routing | no overflow | 0 | 0 | 0 | not run (only the changed nets are routed) | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
-| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
-| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV) | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.09% (1.05 mV) | `signoff run` |
-| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | 121.9 ps | 121.9 ps | `signoff run` |
-| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | -71 to +38 ps | -71 to +38 ps | `make clock-check` |
-| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | passes | passes | `signoff run` |
-| longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | 110 um (89 of 370 over 80 um, median 63 um) | the same | `make tie-report` on each release's final.odb |
-| longest tie net to standard cells | at most 80 um (release 1.2) | not measured | 474 um (1 over 80 um) | 76.7 um (none over 80 um) | the same | `make tie-report` |
-| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | the same, and 71 tied spare flops counted apart | the same chains, flop for flop | `make scan-check` on final.v |
-| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | the same | the same, against sky130 synthesized from the patched RTL | `make result1` on final.v |
-| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | the same, and the spares named apart | the same table | `make port-table` on final.v |
+| target | specification or bar | release 1.0 | release 1.1 | release 1.2 | ECO 1 | ECO 2 | from |
+|---|---|---|---|---|---|---|---|
+| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.058 ns | +0.072 ns | +0.103 ns | +0.103 ns (the read-data register +0.878 ns) | +0.088 ns (the overrun register +2.415 ns) | `signoff run` |
+| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | `signoff run` |
+| core clock mean register arrival, slow corner | at most 2.5 ns | 4.24 ns | 2.13 ns | 2.06 ns | 2.06 ns | 2.06 ns | `make clock-check` with the hand-off SPEF |
+| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.90 to 2.28 ns) | as above |
+| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 60.1 mW | 23.2 mW | 23.2 mW | 23.2 mW | 23.2 mW | `signoff run` |
+| total power, sustained workload | at most 95 mW (goal) | 119.8 mW | 82.1 mW | 82.2 mW | 82.2 mW | 82.2 mW | `signoff run` |
+| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | 1000 | bench workload run |
+| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
+| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | the same | 8 on every beat of eleven runs of the patched bench | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
+| instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | 74,170 synthesized, 91,226 placed without fill | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | the same cells | the same cells | `signoff run` (placed cells less the spares) |
+| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | none | none | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 13 used, every other spare tied and FIXED | 18 used (13 by ECO 1, 5 by ECO 2), every other spare tied and FIXED | `make spare-report` |
+| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | the same outline, 60.9% routed | the same outline, 61.2% routed | the same | the same | floorplan and `make clock-check` |
+| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | wires on Metal1 to Metal5 only | `signoff run` |
+| global routing | no overflow | 0 | 0 | 0 | not run (only the changed nets are routed) | not run (only the changed nets are routed) | global route stage |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
+| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
+| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV) | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.09% (1.05 mV) | 0.09% (1.05 mV) | `signoff run` |
+| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | 121.9 ps | 121.9 ps | 122.0 ps | `signoff run` |
+| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | -71 to +38 ps | -71 to +38 ps | -71 to +38 ps | `make clock-check` |
+| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | passes | passes | passes | `signoff run` |
+| longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | 110 um (89 of 370 over 80 um, median 63 um) | the same | the same | `make tie-report` on each release's final.odb |
+| longest tie net to standard cells | at most 80 um (release 1.2) | not measured | 474 um (1 over 80 um) | 76.7 um (none over 80 um) | the same | the same | `make tie-report` |
+| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | the same, and 71 tied spare flops counted apart | the same chains, flop for flop | the same chains, flop for flop | `make scan-check` on final.v |
+| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | the same | the same, against sky130 synthesized from the patched RTL | the same, against sky130 synthesized from the patched RTL | `make result1` on final.v |
+| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | the same, and the spares named apart | the same table | the same table | `make port-table` on final.v |
 
 Result 1 leaves scan_out out, since only the IHP netlist drives it from its
 chains. NUM_TAPS is 2. Every value from 2 to 5 gives about twice the
@@ -181,6 +201,45 @@ multiplexer's critical path and missed setup by 0.292 ns. runs/eco1.rst
 and runs/eco1-stage.rst have the logic, the nets and the figures, and
 runs/img/routed_eco1.png the layout with the new nets in blue.
 
+## ECO 2
+
+eco/eco2.patch changes the copy that eco/eco1.patch has made (`make
+eco2-src`, build/ofdmrx_eco2/src). In the symbol buffer, the overrun check
+also needs bits 3:2 of the last written symbol to differ from the burst's
+symbol. While a burst reads its own symbol before that symbol's last word
+pair is written, the last write is its own. Once a later symbol of the slot
+has written, the last write is 4 to 11 symbols on, since LLR_DELAY is below
+8,192 cycles and a symbol takes at least 800. a_read_lead now checks from
+each first beat back to its burst start, so a core reset between the two
+leaves nothing to check. The patch also adds to the bench: LLR_DELAY 820
+(no flag) and 3,233 (flag) in the overrun run, and a core reset in each
+cycle up to a burst's first beat (also at a 20 ns core clock) and during
+the phase loop's update in the resets run. With the ECO 1 RTL both runs
+fail, and with the patch they pass (runs/eco2.rst). CI runs the sign-off
+groups on the sources of this copy too (`make eco2-function`).
+
+flow/eco2.tcl (`make eco2-layout`) builds the new D input of the overrun
+register from cluster 60 (an xor2, a mux2, an o21ai and two inverters),
+lifting 10 ties, and routes the 11 changed nets and the two held nets that
+the router's first session met, with every other net held. It takes ECO
+1's procedures from ECO 1's script, which stays as it ran. No cell is
+added, removed or moved, and the wiring uses Metal1 to Metal5 and Via1 to
+Via4. The symbol registers' nets now reach the cluster some 300 um away,
+and the block's setup slack falls from +0.103 to +0.088 ns. The worst path
+(u_input.in_sos to u_input.pilot_count[2]) is the release's, and its launch
+clock is 9 ps later: the clock leaf that serves burst_symbol[7] and
+u_input.in_sos carries 11.8 fF more. The rerouted symbol nets run past it,
+and their coupling is the likely cause; it was not isolated.
+runs/img/routed_eco2.png shows the rerouted nets in blue.
+
+Timing hold between the clocks in shift was not chosen. At the fast corner
+the core clock reaches its registers up to 0.8 ns after the fabric clock
+reaches its own, so the fabric-to-core paths would have needed delay cells,
+which a metal-only change cannot add. A new layout with the
+changes in the RTL was started and stopped in detailed routing: the bench
+is under the sign-off lock, and with ECO 1's STATE[4:2] in the RTL its
+registers run fails.
+
 ## Hand-off
 
 The hand-off views go to build/ofdmrx/handoff/:
@@ -195,9 +254,11 @@ The hand-off views go to build/ofdmrx/handoff/:
 | constraints per mode | ofdmrx_func.sdc, ofdmrx_shift.sdc |
 | pin map | ofdmrx_pins.txt |
 
-ECO 1's views come from its own final database by the same rules (`make
-eco1-handoff`) into build/ofdmrx_eco1/handoff/, and its abstract and timing
-models are committed in views/eco1/ (`make eco1-views`).
+ECO 1's and ECO 2's views come from their own final databases by the same
+rules (`make eco1-handoff`, `make eco2-handoff`) into
+build/ofdmrx_eco1/handoff/ and build/ofdmrx_eco2/handoff/, and their
+abstracts and timing models are committed in views/eco1/ and views/eco2/
+(`make eco1-views`, `make eco2-views`). ECO 2's are the ones to integrate.
 
 The port table is doc/port_table.rst, and doc/integration.rst gives what
 the chip needs to place, power, time and test the block. The repository
@@ -208,10 +269,12 @@ estimates).
 
 ## Open items and weaknesses
 
-Nothing of release 1.2 or ECO 1 is open, and signoff/pending is empty.
-Not done: `signoff run --release` on the ECO configuration, and one
-uninterrupted `make signoff` of both from a clean clone of the final
-commit.
+Nothing of release 1.2, ECO 1 or ECO 2 is open, and signoff/pending is
+empty. Not done: `signoff run --release` on the ECO configurations, and one
+uninterrupted `make signoff` of the three from a clean clone of the final
+commit (the clean clone of this session built them with `make` in three
+steps, ran the three sign-off commands and the own checks side by side,
+and ran ECO 1's sign-off again alone; runs/eco2.rst).
 
 These weaknesses stand:
 
@@ -221,7 +284,8 @@ These weaknesses stand:
   u_demap.a_half_2 and others, most of them bits of the estimators' and
   the derotator's product registers) rest on 20,000 random cycles of
   simulation, which found no difference, rather than on a proof (ofdmrx
-  specification, Verification). Release 1.2's count was not read.
+  specification, Verification). Release 1.2 has 303 such points and ECO 2
+  has 305.
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
   section of the specification. In another draw (seed 2) of the ECO
@@ -235,6 +299,16 @@ These weaknesses stand:
   +0.878 ns of the 1.45 ns it had. A spare flop cannot be used without a
   ninth load on a leaf of the tree and a scan change (doc/design_review.rst,
   P1).
+- ECO 2's cluster lies some 300 um from the symbol registers and 500 um
+  from the overrun register, so four symbol nets grew to 300 to 529 um and
+  the block lost 15 ps of setup on a path that ECO 2 did not touch.
+- ECO 2's overrun check tells a burst's own symbol from a later one by
+  bits 3:2 of the last written symbol. That holds because LLR_DELAY is 13
+  bits wide and a symbol takes at least 800 cycles; a wider LLR_DELAY
+  would need more bits.
+- Hold between the clocks is not timed in shift. Scan capture must pulse
+  one clock at a time, a rule of the test program that no check here
+  enforces (doc/integration.rst, Scan).
 - The clock gate copies add enables that cross the middle SRAM pair on
   TopMetal1, and the copies are not placed with the macro column in mind.
   One such enable was routed between the straps of a pair in the first
@@ -259,7 +333,7 @@ These weaknesses stand:
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
 | signoff/ | sign-off configuration and the locked limits |
 | eco/ | patches of the ECOs after tape-out, applied by make to a copy of the sources |
-| views/eco1/ | ECO 1's abstract and timing models |
+| views/eco1/, views/eco2/ | the abstract and timing models of ECO 1 and ECO 2 |
 | views/ | the abstract and the three timing models of the released database, generated by make handoff and copied by make views |
 | doc/ | specification (plan.rst), interface, design review, integration notes, port table |
 | runs/ | run table and records of the runs that decided something |
@@ -279,9 +353,10 @@ lock,design,bench,mutants,coverage`, the flow through global placement with
 its gate (`make ci-place`), and `signoff run --early` and the floorplan
 check on the legalized global placement. After those source checks it
 applies the ECO 1 patch and runs the model check and the same sign-off groups
-on the patched copy (`make eco1-model-check eco1-function`). The source
-checks and the flow run side by side. From a clean clone of 5d3216d with an
-empty HOME, CI took 280 s.
+on the patched copy (`make eco1-model-check eco1-function`), and then the
+same for ECO 2 (`make eco2-model-check eco2-function`). The source
+checks and the flow run side by side. From a clean clone of 764d916 with an
+empty HOME, CI took 538 s.
 
 | target | what it does |
 |---|---|
@@ -295,13 +370,14 @@ empty HOME, CI took 280 s.
 | `make eco` | setup, hold and transition repair on the routed database, on extracted parasitics |
 | `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin map |
 | `make views` | checks the abstract and copies it and the Liberty models into views/ |
-| `make signoff` | release 1.2 and ECO 1 to GDS and their hand-off views, then `signoff run` on both configurations and the own checks side by side |
+| `make signoff` | release 1.2, ECO 1 and ECO 2 to GDS and their hand-off views, then `signoff run` on the three configurations and the own checks side by side |
 | `make tie-report` | spans of the tie nets on build/ofdmrx/final.odb, to macro pins and to standard cells |
 | `make spare-report` | spare clusters on build/ofdmrx/final.odb: contents, ties, placement, reach (also on ECO 1, with its used spares) |
 | `make eco1-src`, `make eco1-function` | ECO 1's patched copy of the sources, and the sign-off groups on it |
 | `make eco1`, `make eco1-check` | ECO 1 on the release database with its hand-off views in build/ofdmrx_eco1, and a simulation of its read inputs |
 | `make eco1-views` | checks ECO 1's abstract and copies it and its timing models into views/eco1 |
-| `make own-checks`, `make own-checks-eco1` | scan shift, four-state, Result 1, port table, latency, clock, timing-model and spare checks, on the release and on ECO 1 (chains and port table compared with the release's) |
+| `make eco2-src`, `make eco2-function`, `make eco2-layout`, `make eco2-views` | the same for ECO 2, on ECO 1's final database |
+| `make own-checks`, `make own-checks-eco1`, `make own-checks-eco2` | scan shift, four-state, Result 1, port table, latency, clock, timing-model and spare checks, on the release and on each ECO (chains and port table compared with the release's) |
 
 The build folder is `build/`, and every stage starts again only when the
 content of its inputs changes.
