@@ -175,7 +175,7 @@ unchanged nets again.
 
 ECO 1 is a functional change after tape-out. STATE[4:2] reads the number
 of pending maps, 0 to 4, so that the firmware can pace the maps it sends to
-the header decoder (doc/interface.rst, STATE before and after ECO 1). The
+the header decoder (doc/interface.rst, Pending maps). The
 frozen sources stay as they are, so `make signoff` still builds release
 1.2 from them. eco/eco1.patch holds the change to the RTL, the reference
 model and the testbench, and `make eco1-src` applies it to a copy in
