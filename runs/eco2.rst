@@ -104,7 +104,9 @@ side at four jobs each, with the own checks beside them::
 runs/signoff.csv. ECO 1's run was killed by the kernel's out-of-memory
 killer (exit 137) during the DRC deck's extra rules, with six KLayout
 decks of the three runs in memory at once; every check it had finished had
-passed. It was started again alone once the others had ended.
+passed. It was started again alone once the others had ended, and had
+passed 28 checks (drc, lvs, frozen, slack, mutants and gatesim among them)
+with ``rtl`` still running when this record was written.
 
 ECO 2's ``frozen`` check: 0 cells added, removed, moved or resized, 14 nets
 rerouted, and no change to ports, pins, pin order, outline, base layers,

@@ -30,7 +30,9 @@ nets rerouted), `equiv` against the resynthesized patched RTL and `slack`
 same clone, with the constraints of this commit, release 1.2 gave
 `SIGNOFF PASS ofdmrx: 30 passed` again (runs/eco2.rst). ECO 1's run was
 killed by the kernel for memory while three sign-off runs shared the
-machine, and was started again alone.
+machine. Started again alone, it had passed 28 checks (drc, lvs, frozen,
+slack, mutants and gatesim among them) and was still in `rtl` when this
+commit was made, so ECO 1 rests on its sign-off of 62667fe.
 
 Release 1.2 adds 71 clusters of spare cells to the placement of release
 1.1, for changes in metal alone, and shares the design's ties again after
