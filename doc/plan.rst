@@ -635,6 +635,18 @@ Macros
   register pulled 230 um along the edge towards the logic it feeds was
   already over that limit.
 
+  Every SRAM input has an antenna diode (sg13g2_antennanp) in the row
+  nearest its pin, and every gate that an SRAM output drives has one beside
+  it, 2,768 diodes in all. They are placed after the clock tree and before
+  the global route, so that the router takes them into each net from the
+  start. The macros' abstracts give an input's gate area but only part of
+  the metal inside the macro, which alone can take 41% of the ratio, so
+  check_antennas can pass a net that breaks the ratio once the macros'
+  layouts are merged. A diode on every pin keeps each of these nets within
+  the ratio whatever route it gets. ``make antenna-check`` measures the
+  ratios on the GDS with the macros' layouts, and counts a driver or diode
+  only from the layer at which the gate's metal reaches it.
+
 Regions
   The macros leave four regions for the standard cells.
 

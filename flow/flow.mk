@@ -150,7 +150,7 @@ $(eval $(call openroad_stage,cts,cts,$(BUILD)/placed.odb,$(SDC_FILES),SETUP_MARG
     HOLD_MARGIN=$(HOLD_MARGIN) MAX_SLEW=$(MAX_SLEW) CTS_REGION_UM=$(CTS_REGION_UM) CTS_GATE_LOADS=$(CTS_GATE_LOADS) \
     CTS_MERGE_REGIONS=$(CTS_MERGE_REGIONS) CTS_FREE_HEAD=$(CTS_FREE_HEAD) CLOCK_TRUNK_UM=$(CLOCK_TRUNK_UM) \
     CTS_WINDOW=$(CTS_WINDOW) CTS_PAD_STEP=$(CTS_PAD_STEP) CTS_PAD_BUF=$(CTS_PAD_BUF)))
-$(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES) flow/route_capacity.tcl,MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+$(eval $(call openroad_stage,global_route,grt,$(BUILD)/cts.odb,$(SDC_FILES) flow/route_capacity.tcl flow/macro_diodes.tcl,MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     REPAIR_TNS=$(REPAIR_TNS) HOLD_MARGIN=$(HOLD_MARGIN) MAX_SLEW=$(MAX_SLEW)))
 $(eval $(call openroad_stage,detail_route,route,$(BUILD)/grt.odb,$(SDC_FILES),MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
     DRT_END_ITER=$(DRT_END_ITER)))

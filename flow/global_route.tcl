@@ -7,6 +7,8 @@ read_constraints func
 set_wire_parasitics
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 # Layers: TopMetal2 belongs to the chip
 set_routing_layers -signal $kit(min_signal_layer)-$::env(MAX_ROUTING_LAYER) -clock $kit(min_signal_layer)-$::env(MAX_ROUTING_LAYER)
 
