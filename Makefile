@@ -74,6 +74,6 @@ own-checks-all:
 
 own-checks:
 	@status=0; \
-	for check in scan-check xcheck result1 port-table latency-check clock-check model-check-views spare-report; do \
+	for check in scan-check xcheck result1 port-table latency-check clock-check model-check-views spare-report antenna-check; do \
 	    $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status

@@ -93,6 +93,18 @@ tie-report: $(BUILD)/kit.tcl
 	TIE_ODB=$(TIE_ODB) $(OPENROAD_RUN) flow/tie_report.tcl > $(BUILD)/logs/tie_report.log 2>&1; \
 	    status=$$?; grep "^Tie report\|^Error" $(BUILD)/logs/tie_report.log; exit $$status
 
+# Antenna ratios on the GDS, with the metal and the gates inside the SRAMs. check_antennas sees
+# neither, and the kit's deck counts a driver that only a higher metal joins.
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_DEF ?= $(BUILD)/final.def
+ANTENNA_OUT ?= $(BUILD)/antenna_check
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-check
+
+antenna-check: $(BUILD)/kit.tcl
+	$(PYTHON) scripts/antenna_check.py --gds $(ANTENNA_GDS) --def $(ANTENNA_DEF) --kit $(BUILD)/kit.tcl --top $(TOP) \
+	    --out $(ANTENNA_OUT) --threads $(ANTENNA_THREADS)
+
 # Spare clusters on the final database: contents, ties, placement and reach. SPARE_USED names a
 # file that lists the spares a metal-only change connected.
 SPARE_ODB ?= $(BUILD)/final.odb

@@ -86,5 +86,6 @@ own-checks-eco1: eco1-handoff $(ECO1_SYNTH) eco1-sky130
 	$(ECO1_MAKE) latency-check LATENCY_OUT=build/latency_check_eco1 || { echo "own check latency-check (ECO 1) failed"; status=1; }; \
 	$(ECO1_MAKE) clock-check || { echo "own check clock-check (ECO 1) failed"; status=1; }; \
 	$(ECO1_MAKE) model-check-views || { echo "own check model-check-views (ECO 1) failed"; status=1; }; \
+	$(ECO1_MAKE) antenna-check || { echo "own check antenna-check (ECO 1) failed"; status=1; }; \
 	$(ECO1_MAKE) spare-report SPARE_USED=$(ECO1_USED) || { echo "own check spare-report (ECO 1) failed"; status=1; }; \
 	exit $$status

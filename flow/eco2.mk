@@ -103,6 +103,7 @@ own-checks-eco2: eco2-handoff $(ECO2_SYNTH) eco2-sky130
 	$(ECO2_MAKE) latency-check LATENCY_OUT=build/latency_check_eco2 || { echo "own check latency-check (ECO 2) failed"; status=1; }; \
 	$(ECO2_MAKE) clock-check || { echo "own check clock-check (ECO 2) failed"; status=1; }; \
 	$(ECO2_MAKE) model-check-views || { echo "own check model-check-views (ECO 2) failed"; status=1; }; \
+	$(ECO2_MAKE) antenna-check || { echo "own check antenna-check (ECO 2) failed"; status=1; }; \
 	cat $(ECO1_USED) $(ECO2_USED) > $(ECO2_BUILD)/reports/spares_used.txt; \
 	$(ECO2_MAKE) spare-report SPARE_USED=$(ECO2_BUILD)/reports/spares_used.txt || { echo "own check spare-report (ECO 2) failed"; status=1; }; \
 	exit $$status
