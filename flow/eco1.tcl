@@ -945,8 +945,8 @@ proc route_session {names tag} {
 }
 
 # Routes the nets and splices their wires into this database; returns the nets routed. A marker
-# that the router cannot clear against a held spare tie net (seen where a lifted tie's new route
-# meets its neighbour tie) releases that tie net too, once, and the list gives it as the reason.
+# that the router cannot clear against a held net releases that net too, once, and the list gives
+# it as the reason: a neighbour tie of a lifted tie, or a design net beside a new Metal2 branch.
 proc route_and_splice {names tag} {
     global out reports block changed
     if {![route_session $names $tag]} {
@@ -955,7 +955,7 @@ proc route_and_splice {names tag} {
         foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} [read $report]] {
             set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
             foreach name $nets {
-                if {$name ni $names && [string match spare_*_tie_*_net $name]} {
+                if {$name ni $names} {
                     lappend released $name
                     dict set changed $name "routed again: a marker against [join [lmap other $nets {expr {$other eq $name ? [continue] : $other}}] {, }]"
                 }
@@ -964,9 +964,9 @@ proc route_and_splice {names tag} {
         close $report
         set released [lsort -unique $released]
         if {![llength $released]} {
-            error "ECO 1: the router left markers against design nets, see $reports/eco1_drt_violations.rpt"
+            error "ECO 1: the router left markers between the change's own nets, see $reports/eco1_drt_violations.rpt"
         }
-        puts "ECO 1: markers against held spare tie nets: $released; routing once more with them"
+        puts "ECO 1: markers against held nets: $released; routing once more with them"
         foreach name $released {
             keep_old_wire [$block findNet $name]
         }
