@@ -151,7 +151,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3 * 3600)
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
-    out = Path(args.out)
+    # klayout takes relative paths from the layout's folder
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     report = out / "antenna.lyrdb"
     log = out / "klayout.log"
@@ -161,7 +162,7 @@ def main():
                 raise CheckError(f"{path} is missing")
         report.unlink(missing_ok=True)
         deck = strict_deck(out)
-        command = [args.klayout, "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+        command = [args.klayout, "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}", "-rd", f"topcell={args.top}",
                    "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
         try:
             with open(log, "w") as stream:
