@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ofdmrx.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff signoff-command own-checks own-checks-all
+.PHONY: model-check cases function early ci-early ci-floorplan ci ci-function ci-layout signoff signoff-commands signoff-command own-checks own-checks-all
 
 # Reference model
 model-check:
@@ -57,13 +57,17 @@ ci-layout:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# The command and the own checks share no output, so they run side by side.
-# Release 1.2, ECO 1 and ECO 2: the layouts first, then the three configurations and the own checks
-# side by side. Each command gets part of the cores.
-SIGNOFF_JOBS ?= 4
+# The release, ECO 1 and ECO 2: the layouts first, then the three configurations one after another
+# beside the own checks. Three sign-off runs at once ran out of memory in the DRC deck.
+SIGNOFF_JOBS ?= 6
 
 signoff: gds handoff eco1-handoff eco1-synth eco2-handoff eco2-synth
-	@$(MAKE) -k -j4 signoff-command signoff-eco1-command signoff-eco2-command own-checks-all
+	@$(MAKE) -k -j2 signoff-commands own-checks-all
+
+signoff-commands:
+	@status=0; for target in signoff-command signoff-eco1-command signoff-eco2-command; do \
+	    $(MAKE) $$target || status=1; \
+	done; exit $$status
 
 signoff-command:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
