@@ -10,17 +10,19 @@ edge. The function, ports and registers are given in the ofdmrx
 specification and the ofdmrx interface. These notes cover what the chip
 needs in order to place, power, time and set up the block.
 
-The figures below are read from the database of release 1.2, which
-``make signoff`` built in a clean clone of the repository (runs/release-1.2.rst),
+The figures below are read from the database of release 1.3, which
+``make`` built from this repository's flow (runs/sram-antennas.rst),
 and from the runs on it that each table names (``make handoff``,
 ``make clock-check``, ``make model-check-views``, ``make scan-check`` and
-the sign-off run), with release 1.1's beside them where they moved. The pin
-map and the supply straps are the same as in release 1.0 and in every
-earlier routed database of the frozen outline. Release 1.1 changed the
-clock distribution, so a chip that was balanced or timed against the views
-of release 1.0 must be timed again (see Clocks and resets and Port
-budgets). Release 1.2 adds spare cells and moves the placement a little,
-so its views replace those of release 1.1.
+the sign-off run). A table or figure that names an earlier release was not
+read again. The pin map and the supply straps are the same as in release
+1.0 and in every earlier routed database of the frozen outline. Release 1.1
+changed the clock distribution, so a chip that was balanced or timed
+against the views of release 1.0 must be timed again (see Clocks and resets
+and Port budgets). Release 1.2 added spare cells, and release 1.3 adds an
+antenna diode at every SRAM input and beside every gate that an SRAM output
+drives, which moves the placement a little. Its views replace those of
+release 1.2.
 
 
 Outline
@@ -235,10 +237,10 @@ earliest and latest sink.
      - 0.21 to 0.22
 
 At the registers themselves (``make clock-check`` with the hand-off's
-extracted parasitics) the core clock arrives between 1.90 and 2.28 ns at
-the slow corner in release 1.2, with a mean of 2.06 ns, and between 0.80
-and 0.99 ns at the fast corner (release 1.1: 1.96 to 2.41 ns, mean
-2.13 ns). The fabric clock arrives at 0.50 and 0.21 ns on average.
+extracted parasitics) the core clock arrives between 1.92 and 2.31 ns at
+the slow corner in release 1.3, with a mean of 2.07 ns, and between 0.81
+and 0.98 ns at the fast corner (release 1.2: 1.90 to 2.28 ns, mean
+2.06 ns). The fabric clock arrives at 0.50 and 0.21 ns on average.
 Release 1.0 had a mean of 4.24 ns and a spread of 1.15 ns on the core
 clock at the slow corner.
 
@@ -267,12 +269,12 @@ Port budgets
 The budgets count from the mean clock arrival at the block's pin registers,
 not from the clock pin. The chip must therefore clock the registers that
 talk to the block near that arrival (about 2.1 ns after ``core_clk`` at the
-slow corner in release 1.2, see above), or count the difference against the
-budget. The pin registers of each core interface lie within 71 ps of that
-mean in release 1.2 (``sc_*`` -41 to +38 ps, ``map_*`` -70 to -14 ps,
-``llr_*`` -71 to -18 ps) and those of the AHB within 30 ps of the fabric
-mean, against -128 to +61 ps in release 1.1 and -301 to +360 ps in
-release 1.0. An
+slow corner in release 1.3, see above), or count the difference against the
+budget. The pin registers of each core interface lie within 113 ps of that
+mean in release 1.3 (``sc_*`` -56 to +66 ps, ``map_*`` -106 to -55 ps,
+``llr_*`` -113 to -55 ps) and those of the AHB within 29 ps of the fabric
+mean, against -71 to +38 ps in release 1.2, -128 to +61 ps in release 1.1
+and -301 to +360 ps in release 1.0. An
 input delay is the latest time after that edge at which the chip's data
 reaches the pin, and a minimum of 0 means it must not change before the
 edge. An output delay is the time the chip needs before the next edge. The
@@ -329,10 +331,10 @@ In func the resets are asynchronous and only bounded inside the block.
 
 When the chip is timed with the Liberty models instead, note that they
 leave out the block's 5% derate and its clock uncertainty. Against the
-block's own timing they are optimistic by up to 0.43 ns on input setup and
-0.21 ns on input hold at the slow corner (0.33 and 0.12 ns at the fast
+block's own timing they are optimistic by up to 0.40 ns on input setup and
+0.19 ns on input hold at the slow corner (0.32 and 0.11 ns at the fast
 corner), and by 5% on a clock to output (``make model-check-views`` on the
-database of release 1.1). The models' own setup and hold at the pins, from
+database of release 1.3). The models' own setup and hold at the pins, from
 ``core_clk`` at the block's pin, are given below.
 
 .. list-table:: Input setup and hold of the models (ns, worst bit)
@@ -340,44 +342,44 @@ database of release 1.1). The models' own setup and hold at the pins, from
 
    * - ports
      - arc
+     - slow, 1.3
+     - fast, 1.3
      - slow, 1.2
      - fast, 1.2
      - slow, 1.1
      - fast, 1.1
-     - slow, 1.0
-     - fast, 1.0
    * - ``sc_*``
      - setup
+     - -0.86
+     - -0.38
      - -0.79
      - -0.37
      - -0.93
      - -0.42
-     - -2.56
-     - -1.25
    * - ``sc_*``
      - hold
+     - 1.15
+     - 0.48
      - 1.11
      - 0.47
      - 1.21
      - 0.52
-     - 3.16
-     - 1.45
    * - ``map_*``
      - setup
+     - -0.76
+     - -0.37
      - -0.79
      - -0.39
      - -0.14
      - -0.14
-     - -2.77
-     - -1.29
    * - ``map_*``
      - hold
+     - 1.00
+     - 0.46
      - 1.04
      - 0.48
      - 0.46
      - 0.24
-     - 3.02
-     - 1.39
 
 A negative setup means that the data may arrive after the clock edge at the
 pin, and the hold is the time after that edge during which the data must
@@ -446,10 +448,11 @@ have their BIST ports tied off inside the block. Every ``A_BIST_*`` and
 and so are the unused port-A read enable and the port-B write enable and
 write data of the two-port macros. ``A_DLY``, ``B_DLY`` and the functional byte masks are tied
 high. The ties are sg13g2_tielo and sg13g2_tiehi cells, each shared by at
-most eight pins within a 40 um bin, binned where each macro pin lies. In
-the release 1.1 database the tie nets to macro pins span 63 um at the
-median and 108 um at most (``make tie-report``), against up to 767 um in
-release 1.0, whose pins were binned at the macro's centre. No macro pin reaches a block port, so the chip
+most eight pins within a 40 um bin, binned where each macro pin lies, and
+each tied pin has its own antenna diode in the rows in front of the macro.
+In the release 1.3 database the tie nets to macro pins span 73 um at the
+median and 148 um at most, diodes included (``make tie-report``), against
+up to 767 um in release 1.0, whose pins were binned at the macro's centre. No macro pin reaches a block port, so the chip
 has no access to the macros' BIST, and scan does not cover the arrays.
 
 
@@ -590,8 +593,8 @@ the cluster and every output is open. The spare flops are on no clock and
 on no scan chain, and the netlist and the port table count the spares
 apart from the design's instances.
 
-ECO 1 is the first such change. It is a metal-only revision of release 1.2:
-every cell, fill cell and place is that of release 1.2, and so are the
+ECO 1 is the first such change. It is a metal-only revision of release 1.3:
+every cell, fill cell and place is that of release 1.3, and so are the
 pins, the outline, the clock tree and the supply grid. Its wiring changes on
 Metal1 to Metal5 and Via1 to Via4, so nine masks are new. Cont, TopVia1,
 TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged. For
@@ -610,21 +613,23 @@ the chip, ECO 1 changes one register and no port:
 The new logic feeds the fabric's read-data register from the map table's
 count and from the register address. Its hand-off views are in
 ``views/eco1/`` and ``build/ofdmrx_eco1/handoff/``. The abstract is that of
-release 1.2 word for word, and the models' arcs move by at most 12 ps at
-the slow corner (7 and 6 ps at the typical and fast corners), since the
-ports, their registers and the clock tree are untouched. The read-data
-path inside the block is longer: the fabric's read-data register keeps
-+0.878 ns of setup at worst, against 1.45 ns before, and the block's slack
-is that of release 1.2 (+0.103 ns setup, +0.036 ns hold; runs/eco1.rst).
+release 1.3 word for word. The timing models' values differ from the
+release's by at most 51 ps at the slow corner (28 and 17 ps at the typical
+and fast corners), the most on the setup and hold of ``ahb_hwdata[23]``
+and ``ahb_hwdata[25]``. The read-data path inside the block is longer:
+the fabric's read-data register keeps +0.781 ns of setup at worst,
+against 1.27 ns before, and the block's slack is that of release 1.3
+(runs/sram-antennas.rst).
 
 ECO 2 is a metal-only revision of ECO 1 in the same way, with its wiring
 on Metal1 to Metal5 and Via1 to Via4. It changes no register and no port.
 OVERRUN (STATUS[10]) is no longer set while a burst reads its own symbol
 before that symbol's last word pair is written, which happened with
 LLR_DELAY of about 811 to 838 at full rate (the ofdmrx specification,
-Overrun). Five spare cells of cluster 60 build the change. Its hand-off
+Overrun). Five spare cells of cluster 37 build the change. Its hand-off
 views are in ``views/eco2/`` and ``build/ofdmrx_eco2/handoff/``. The
-abstract is that of release 1.2 word for word, and the timing models'
-values differ from ECO 1's by at most 0.5 ps. The symbol registers' nets
-now run some 300 um to the cluster, and the block's setup slack at the slow
-corner falls from +0.103 to +0.088 ns (runs/eco2.rst).
+abstract is that of release 1.3 word for word, and the timing models'
+values differ from ECO 1's by at most 13 ps at the slow corner (6 and 7 ps
+at the typical and fast corners). The symbol registers' nets now run 413
+to 724 um to the cluster, and the block's setup slack is unchanged
+(runs/sram-antennas.rst).

@@ -483,7 +483,7 @@ parasitics.
      - 0 cells added, removed, moved or resized, 29 nets rerouted
      - 61.3%
      - ECO 1 run (The second placement)
-   * - release 1.3 try: ECO 1 and both mends in the RTL, shift hold repaired in the flow
+   * - new layout try: ECO 1 and both mends in the RTL, shift hold repaired in the flow
      - 5910640 (not landed)
      - detailed route, stopped
      - -0.204 (global route)
@@ -516,6 +516,50 @@ parasitics.
      - 0 cells added, removed, moved or resized, 13 nets rerouted
      - 61.3%
      - ECO 2 run (Sign-off)
+   * - release 1.2 rebuilt from 6cabb19 to its GDS, for the stricter antenna count
+     - 6cabb19
+     - GDS, make antenna-check
+     - +0.103 (eco stage)
+     - 0
+     - +0.036 (eco stage)
+     - 0
+     - make antenna-check FAIL: two gates in u_chest1.u_ram.u_lo above 220 on Metal4
+     -
+     -
+     - SRAM antennas (The check)
+   * - release 1.3: diodes at every SRAM input and every gate an SRAM output drives
+     - f587ba5
+     - sign-off run of ofdmrx
+     - +0.082
+     - 0
+     - +0.038
+     - 0
+     - LVS clean; DRC still running when recorded
+     - 255,261 with fill, 3,460 diodes (2,768 at the SRAMs)
+     - 61.2%
+     - SRAM antennas (The fix)
+   * - ECO 1 on release 1.3: held nets named in a marker routed with the change
+     - 52fc569
+     - sign-off run of ofdmrx_eco1
+     - +0.082 (eco1 stage)
+     - 0
+     - +0.038 (eco1 stage)
+     - not run
+     - sign-off still running when recorded
+     - 0 cells added, removed, moved or resized, 32 nets rerouted
+     -
+     - SRAM antennas (ECO 1 and ECO 2)
+   * - ECO 2 on release 1.3
+     - 52fc569
+     - sign-off run of ofdmrx_eco2
+     - +0.082
+     - 0
+     - +0.038
+     - not run
+     - LVS clean; DRC still running when recorded
+     - 0 cells added, removed, moved or resized, 13 nets rerouted
+     -
+     - SRAM antennas (ECO 1 and ECO 2)
 
 The trial synthesis over NUM_TAPS and the cause of the failing RTL
 comparison are in records of their own, and so is the study of the wires

@@ -10,110 +10,123 @@ register-set delay after each symbol's start marker. The same RTL is
 synthesized for sky130 as the reference. The design is one flat level with
 eight SRAM macros.
 
-![routed layout of release 1.2, the eight SRAM macros at the edges and in the middle, the 71 spare clusters in red](runs/img/routed_spares_release_1.2.png)
+![routed layout of release 1.3, the eight SRAM macros at the edges and in the middle, the 71 spare clusters in red](runs/img/routed_spares_release_1.3.png)
 
 ## Status
 
-ECO 2 is the current design. It is a metal-only change on the routed ECO 1
-database, built from 5 spare cells of one cluster, and it mends two faults
-that a check from the ports found: OVERRUN was set while a burst read its
-own symbol before the symbol's last word pair was written (LLR_DELAY of
-about 811 to 838 at full rate), and the assertion a_read_lead fired on a
-core reset between a burst's start and its first beat. The shift mode keeps
-no hold check between the two clocks, now with a true reason: every scan
-capture pulses one clock alone (doc/integration.rst, Scan). It is **signed off**: in a clean clone
-that built release 1.2 and ECO 1 again from 62667fe, `signoff run
-signoff/ofdmrx_eco2.toml --record -j 4` gave `SIGNOFF PASS ofdmrx_eco2: 30
-passed`, among them `frozen` (0 cells added, removed, moved or resized, 14
-nets rerouted), `equiv` against the resynthesized patched RTL and `slack`
-(+0.088 ns setup, +0.036 ns hold). Every own check of ECO 2 passed. In the
-same clone, with the constraints of this commit, release 1.2 gave
-`SIGNOFF PASS ofdmrx: 30 passed` again (runs/eco2.rst). ECO 1's run was
-killed by the kernel for memory while three sign-off runs shared the
-machine. Started again alone, it had passed 28 checks (drc, lvs, frozen,
-slack, mutants and gatesim among them) and was still in `rtl` when this
-commit was made, so ECO 1 rests on its sign-off of 62667fe.
+ECO 2 on release 1.3 is the current design. Release 1.3 is release 1.2
+with an antenna diode in the row nearest every SRAM input and beside every
+gate that an SRAM output drives, 2,768 in all (doc/plan.rst, Floorplan).
+The GDS of release 1.2, measured with the SRAMs' layouts and a driver
+counted only from the layer that joins it, has one net over the ratio
+(the net into A_DIN[0] of u_chest1.u_ram.u_lo, 221 on Metal4 against the
+technology LEF's 200), and ECO 1 and ECO 2 inherit it. Sign-off's
+`antenna` check cannot see it, since check_antennas knows neither the metal
+nor the gates inside an SRAM. `make antenna-check` measures it, and
+signoff/pending keeps the antenna check open with a 'tool:' row for that
+reason (runs/sram-antennas.rst).
 
-Release 1.2 adds 71 clusters of spare cells to the placement of release
-1.1, for changes in metal alone, and shares the design's ties again after
-legalization. It keeps the frozen RTL (commit b90df52, NUM_TAPS 2, all
-eight macros), the testbench, the cases and the outline (doc/plan.rst,
-Floorplan and Spare cells). Every release 1.2 target is met (Targets and
-results below). `make signoff` in a clean clone, started at b8142f7 and
-taken through three fixes that the build found (runs/release-1.2.rst), gave
-`SIGNOFF FAIL ofdmrx: 28 passed; failed: rebuilt`, the only failure being
-the committed views, which were still release 1.1's. Every own check
-passed except the clock check, which failed on the 71 spare flops that no
-clock reaches and passed on the same database once it counted them apart
-(23b9071). With the views and the record committed (879be9a),
-`signoff run --release -j 6` on the same build gave `SIGNOFF PASS ofdmrx:
-30 passed`, the record among them, so release 1.2 is **signed off**. The
-release run leaves out the DRC deck's extra rules (a release of over
-10,000 cells); the `make signoff` run had them, with no marker.
+Release 1.3 keeps the frozen RTL (commit b90df52, NUM_TAPS 2, all eight
+macros), the testbench, the cases, the outline, the synthesis, the
+placement with its spare clusters and the clock tree of release 1.2; the
+diodes go in at the start of the global route stage, and every stage from
+there on ran again. ECO 1 (STATE[4:2] reads the number of pending maps)
+and ECO 2 (no OVERRUN while a burst reads its own symbol, and a_read_lead
+bounded by the burst start) were applied again to the new database by
+their own scripts. ECO 1's route now also releases a held design net that
+the router's markers name, as ECO 2's already did, and ECO 2 took its
+cells from cluster 37, since the clusters nearer its registers each have a
+needed pin under Metal2.
 
-ECO 1 makes STATE[4:2] read the number of pending maps. It is a metal-only
-change on the routed release 1.2 database, built from 13 spare cells of two
-clusters, and it is **signed off**: its sign-off run in the same clone
-(`signoff run signoff/ofdmrx_eco1.toml --record -j 8`, with its views
-committed at 343d93a) gave `SIGNOFF PASS ofdmrx_eco1: 30 passed`. Among
-them are `frozen` (0 cells added, removed, moved or resized, 29 nets
-rerouted, the clock tree and the untouched layers as they were), `equiv`
-against the resynthesized patched RTL, and `slack` (+0.103 ns, the
-read-data register +0.878 ns). Every own check of the ECO passed. A first
-placement of the change had missed setup by 0.292 ns (ECO 1 below).
-`signoff run --release` was not run on the ECO configuration.
+Results, from the databases that this repository's `make` built on a new
+machine from the flow of this commit (runs/sram-antennas.rst):
 
-Release 1.1 (commit a19908c) is signed off. Its whole `make signoff` from a
-clean clone of 7796817, one command on 8 threads, took 2 h 17 min and gave
-SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst, The whole clean
-run). Release 1.0 (commit caaf90f) was signed off too (runs/release-1.0.rst).
-The runs and their records are in runs/ (start with runs/runs.rst).
+- `make antenna-check` passes on the GDS of release 1.3, ECO 1 and ECO 2.
+  No gate inside an SRAM is at the limit, and two gates of one buffer
+  (fanout5487) stand at 200 against 200 on Metal4. On release 1.2,
+  rebuilt from 6cabb19, it fails with the two gates behind A_DIN[0] of
+  u_chest1.u_ram.u_lo above 220 on Metal4.
+- Sign-off of release 1.3 and ECO 2: `signoff run signoff/ofdmrx.toml -j 4
+  --record` and `signoff run signoff/ofdmrx_eco2.toml -j 3 --record` were
+  still running when this commit was made. The release had passed 26
+  checks (slack, antenna, lvs, routing, power, ir and gatesim among them)
+  and ECO 2 24 (frozen, equiv and slack among them), with none failed;
+  drc, rtl and mutants were still running. Both give +0.082 ns setup and
+  +0.038 ns hold at the fast corner.
+- Sign-off of ECO 1: its first run was killed by the kernel for memory
+  while four runs shared the machine. Started again, it had passed 11
+  checks, none failed, when this commit was made.
+- Every own check of release 1.3 and ECO 1 passed, and those of ECO 2 run
+  so far (scan, four-state, Result 1, port table, latency and clock).
+
+Release 1.3, ECO 1 and ECO 2 are therefore not signed off yet.
+
+Release 1.1 (commit a19908c) and release 1.0 (commit caaf90f) were signed
+off in their time (runs/release-1.1.rst, runs/release-1.0.rst). The runs
+and their records are in runs/ (start with runs/runs.rst).
 
 ## Targets and results
 
-ECO 2's figures are from its sign-off run and own checks in a clean clone
-that built release 1.2 and ECO 1 again (runs/eco2.rst). Release 1.2
-figures are from the sign-off run and the own checks of its
-`make signoff` (runs/release-1.2.rst), ECO 1's from its own sign-off run
-and own checks in the same clone (runs/eco1-stage.rst), release 1.1's from
-the sign-off runs of the clean build of 76ed27a (runs/release-1.1.rst) and
-release 1.0's from its clean run (runs/signoff.csv as committed at caaf90f,
-and runs/release-1.0.rst). A row that takes a figure elsewhere names its
-run. The bars of releases 1.1 and 1.2 keep the figures of release 1.0 and
-1.1 that the work order named.
+The figures of release 1.3, ECO 1 and ECO 2 are from their sign-off runs
+and own checks on the databases that this repository's `make` built from
+the flow of this commit (runs/sram-antennas.rst). Release 1.2's are from
+the sign-off run and the own checks of its `make signoff`
+(runs/release-1.2.rst), except the antenna count with the SRAMs' layouts,
+which was taken on release 1.2 rebuilt from 6cabb19. A row that takes a
+figure elsewhere names its run. The bars from releases 1.1 and 1.2 keep the
+figures of release 1.0 and 1.1 that the work order named. Release 1.0 and
+1.1 figures are in their records.
 
-| target | specification or bar | release 1.0 | release 1.1 | release 1.2 | ECO 1 | ECO 2 | from |
-|---|---|---|---|---|---|---|---|
-| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.058 ns | +0.072 ns | +0.103 ns | +0.103 ns (the read-data register +0.878 ns) | +0.088 ns (the overrun register +2.415 ns) | `signoff run` |
-| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.025 ns fast, +0.033 slow, +0.040 typical | +0.035 ns fast, +0.145 slow, +0.079 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.036 ns fast, +0.154 slow, +0.083 typical | `signoff run` |
-| core clock mean register arrival, slow corner | at most 2.5 ns | 4.24 ns | 2.13 ns | 2.06 ns | 2.06 ns | 2.06 ns | `make clock-check` with the hand-off SPEF |
-| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 1.15 ns | 0.46 ns (1.96 to 2.41 ns) | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.90 to 2.28 ns) | as above |
-| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 60.1 mW | 23.2 mW | 23.2 mW | 23.2 mW | 23.2 mW | `signoff run` |
-| total power, sustained workload | at most 95 mW (goal) | 119.8 mW | 82.1 mW | 82.2 mW | 82.2 mW | 82.2 mW | `signoff run` |
-| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | 1000 | bench workload run |
-| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
-| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | the same | 8 on every beat of eleven runs of the patched bench | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
-| instances | about 32,000 | 74,170 synthesized, 93,347 placed without fill | 74,170 synthesized, 91,226 placed without fill | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | the same cells | the same cells | `signoff run` (placed cells less the spares) |
-| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | none | none | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 13 used, every other spare tied and FIXED | 18 used (13 by ECO 1, 5 by ECO 2), every other spare tied and FIXED | `make spare-report` |
-| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 64.5% routed | the same outline, 60.9% routed | the same outline, 61.2% routed | the same | the same | floorplan and `make clock-check` |
-| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | wires on Metal1 to Metal5 only | `signoff run` |
-| global routing | no overflow | 0 | 0 | 0 | not run (only the changed nets are routed) | not run (only the changed nets are routed) | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
-| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
-| static IR drop | 3% per rail | 0.16% (1.96 mV) | 0.13% (1.51 mV) | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.09% (1.05 mV) | 0.09% (1.05 mV) | `signoff run` |
-| clock slew at register pins | 150 ps at the typical corner | 106.6 ps | 104.0 ps | 121.9 ps | 121.9 ps | 122.0 ps | `signoff run` |
-| port registers | within 500 ps of the mean clock arrival | -301 to +360 ps | -128 to +61 ps | -71 to +38 ps | -71 to +38 ps | -71 to +38 ps | `make clock-check` |
-| fanout on clock nets | at most 8 | passes | passes (the fabric clock has its own taps) | passes | passes | passes | `signoff run` |
-| longest tie net to macro pins | short | 767 um (232 of 240 over 80 um) | 108 um (99 of 372 over 80 um, median 63 um) | 110 um (89 of 370 over 80 um, median 63 um) | the same | the same | `make tie-report` on each release's final.odb |
-| longest tie net to standard cells | at most 80 um (release 1.2) | not measured | 474 um (1 over 80 um) | 76.7 um (none over 80 um) | the same | the same | `make tie-report` |
-| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly | the same, with both resets held high through shift | the same, and 71 tied spare flops counted apart | the same chains, flop for flop | the same chains, flop for flop | `make scan-check` on final.v |
-| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | the same | the same | the same, against sky130 synthesized from the patched RTL | the same, against sky130 synthesized from the patched RTL | `make result1` on final.v |
-| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each | the same, and 330 copies of IHP gates counted under their originals (doc/port_table.rst) | the same, and the spares named apart | the same table | the same table | `make port-table` on final.v |
+| target | specification or bar | release 1.2 | release 1.3 | ECO 1 | ECO 2 | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.103 ns | +0.082 ns | +0.082 ns (the read-data register +0.781 ns), from the ECO stage; sign-off still running | +0.082 ns (the overrun register +2.465 ns) | `signoff run` |
+| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.038 ns fast, +0.165 slow, +0.082 typical | +0.038 ns fast, from the ECO stage | +0.038 ns fast, +0.165 slow, +0.082 typical | `signoff run` |
+| core clock mean register arrival, slow corner | at most 2.5 ns | 2.06 ns | 2.07 ns | 2.07 ns | 2.07 ns | `make clock-check` with the hand-off SPEF |
+| core clock register arrival, max minus min, slow corner | at most 0.6 ns | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.92 to 2.31 ns) | 0.38 ns (1.93 to 2.31 ns) | 0.37 ns (1.93 to 2.31 ns) | as above |
+| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 23.2 mW | passes (power check) | sign-off still running | passes (power check) | `signoff run` |
+| total power, sustained workload | at most 95 mW (goal) | 82.2 mW | passes (power check) | sign-off still running | passes (power check) | `signoff run` |
+| throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | bench workload run |
+| latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
+| buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | 8 on every beat of eleven runs of the patched bench | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
+| instances | about 32,000 | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | 74,170 synthesized; 255,261 with fill, of which 3,460 diodes (2,768 at the SRAMs) and 1,207 spares | the same cells | the same cells | `signoff run` (placed cells less the spares) |
+| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 14 used (13 gates and buffers and one diode), every other spare tied and FIXED | model and spare checks still running at this commit | `make spare-report` |
+| outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 61.2% routed | the same outline, 61.2% routed | the same, 61.2% routed | the same, 61.2% routed | floorplan and `make clock-check` |
+| routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | wires on Metal1 to Metal5 only | `signoff run` |
+| global routing | no overflow | 0 | 0 | not run (only the changed nets are routed) | not run (only the changed nets are routed) | global route stage |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, LVS clean; DRC still running at this commit | 0 router markers at the ECO stage; sign-off still running | 0 router markers, LVS clean; DRC still running at this commit | `signoff run` |
+| antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
+| antennas with the SRAMs' layouts, a driver counted from the layer that joins it | at most the LEF's ratio (200 on metal); up to 1.1 times it may stand | fails: two gates behind u_chest1.u_ram.u_lo/A_DIN[0] above 220 on Metal4; two of one flop at 201 stand (rebuilt from 6cabb19) | passes: no SRAM gate at the limit; two gates of fanout5487 stand at 200 on Metal4 | passes, the same two gates stand | passes, the same two gates stand | `make antenna-check` on final.gds |
+| static IR drop | 3% per rail | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.08% (0.99 mV), the same feed points | sign-off still running | still running at this commit | `signoff run` |
+| clock slew at register pins | 150 ps at the typical corner | 121.9 ps | passes (clocks check) | sign-off still running | passes (clocks check) | `signoff run` |
+| port registers | within 500 ps of the mean clock arrival | -71 to +38 ps | -113 to +66 ps | -113 to +66 ps | -110 to +62 ps | `make clock-check` |
+| fanout on clock nets | at most 8 | passes | passes | sign-off still running | passes | `signoff run` |
+| longest tie net to macro pins | short | 110 um (89 of 370 over 80 um, median 63 um) | 148 um with the diodes (155 of 370 over 80 um, median 73 um) | not measured | not measured | `make tie-report` on each release's final.odb |
+| longest tie net to standard cells | at most 80 um (release 1.2) | 76.7 um (none over 80 um) | 76.7 um (none over 80 um) | not measured | not measured | `make tie-report` |
+| scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly, both resets held high through shift, 71 tied spare flops counted apart | the same 9 chains shift exactly, spare flops apart | the same chains, flop for flop | the same chains, flop for flop | `make scan-check` on final.v |
+| Result 1 (sky130 and IHP netlists cycle-identical) | every output, every cycle | 29,642 cycles identical on every output pin but scan_out | 29,642 cycles identical on every output pin but scan_out | the same, against sky130 synthesized from the patched RTL | the same, against sky130 synthesized from the patched RTL | `make result1` on final.v |
+| Result 2 (port table) | every memory and clock gate, both builds | 12 sky130 and 8 IHP memories, 241 clock gates each, 330 copies of IHP gates counted under their originals, the spares named apart (doc/port_table.rst) | the same table | the same table | the same table | `make port-table` on final.v |
 
 Result 1 leaves scan_out out, since only the IHP netlist drives it from its
 chains. NUM_TAPS is 2. Every value from 2 to 5 gives about twice the
 planned instance count (the NUM_TAPS trial in runs/), so the instance
 figure stays above the plan with NUM_TAPS set.
+
+## Release 1.3
+
+flow/macro_diodes.tcl runs at the start of the global route stage, on the
+clock tree database of release 1.2. It places an sg13g2_antennanp in the
+row nearest each of the 2,384 SRAM input pins and beside each of the 384
+gates that SRAM outputs drive, then legalizes. The halo keeps an input's
+diode at least 30 um from its pin. `make signoff` in a clean clone of this
+repository builds release 1.3, ECO 1 and ECO 2, and runs the three
+sign-off configurations and the own checks.
+
+Legalizing the diodes moved cells by 0.5 um on average and 47 um at most.
+The global route had no overflow, the detailed route ended clean after
+three rounds of diodes, and the eco stage needed its three rounds to reach
++0.082 ns of setup on extracted parasitics (release 1.2: +0.103 ns). The
+run record is runs/sram-antennas.rst, and the layout with the spare
+clusters is runs/img/routed_spares_release_1.3.png.
 
 ## Release 1.2
 
@@ -132,11 +145,10 @@ detailed route has a third diode round. The worst setup and hold paths of
 the release database are in runs/paths_release_1.2.txt, and the layout
 with the clusters drawn over it in runs/img/routed_spares_release_1.2.png.
 
-To rebuild release 1.2, run `make signoff` in a clean clone of this
-repository at the commit of this README: it builds release 1.2 and then
-ECO 1. The release 1.2 database was built by the commits from b8142f7 to
-4992e31 (runs/release-1.2.rst); the later commits change the ECO targets,
-the checks and the records, not the release's layout.
+To rebuild release 1.2, run `make signoff` in a clean clone of 6cabb19.
+Its database was built by the commits from b8142f7 to 4992e31
+(runs/release-1.2.rst); the commits after them, up to 6cabb19, change the
+ECOs, the checks and the records, not the release's layout.
 
 ## Release 1.1
 
@@ -178,30 +190,33 @@ unchanged nets again.
 ECO 1 is a functional change after tape-out. STATE[4:2] reads the number
 of pending maps, 0 to 4, so that the firmware can pace the maps it sends to
 the header decoder (doc/interface.rst, Pending maps). The
-frozen sources stay as they are, so `make signoff` still builds release
-1.2 from them. eco/eco1.patch holds the change to the RTL, the reference
+frozen sources stay as they are, so `make signoff` still builds the
+release from them. eco/eco1.patch holds the change to the RTL, the reference
 model and the testbench, and `make eco1-src` applies it to a copy in
 build/ofdmrx_eco1/src. `make eco1-function` runs the sign-off groups that
 need only the sources on that copy, and CI runs them too.
 
-The layout change is flow/eco1.tcl, run by `make eco1` on release 1.2's
+The layout change is flow/eco1.tcl, run by `make eco1` on release 1.3's
 final database. It finds the read-data register of the fabric, its hold
 gates, the map table's count and existing address decode nets by query,
 and builds "STATE selected ? count bit : old bit" for each bit from 13
-spare cells of clusters 56 and 69, lifting 22 ties. It picks each decode
+spare cells of clusters 57 and 69, lifting 22 ties. It picks each decode
 tap by its slack less the delay its new branch adds, and drives the
 longest return to a hold gate from a spare buf_4. It routes the 28 of
-the 29 changed nets that need wires, and one spare tie net next to them,
-in a session of their own in which every other net is held as special wiring, and splices
-the new wiring back, so the other 91,412 nets keep their wires exactly. No
-cell is added, removed or moved. The new wiring uses Metal1 to Metal5 and
-Via1 to Via4, so nine masks change. The read-data register keeps +0.878 ns
-of setup at worst (+1.453 ns before), and the block's slack is that of
-release 1.2. A first placement of the change, which took the nearest copy
-of each decode net, loaded a NOR3_1 and a NAND2_1 on the read
-multiplexer's critical path and missed setup by 0.292 ns. runs/eco1.rst
-and runs/eco1-stage.rst have the logic, the nets and the figures, and
-runs/img/routed_eco1.png the layout with the new nets in blue.
+the 29 changed nets that need wires in a session of their own in which
+every other net is held as special wiring, and splices the new wiring
+back. A held net that the router's markers name is released once and
+routed with the change: on release 1.3 these were a spare tie net and two
+design nets (net6779 and net7887) beside new Metal2 branches at cluster 69.
+One new net (eco1_count_n_4, 830 um) went over the antenna ratio and took
+cluster 69's spare diode. The other 91,416 nets keep their wires exactly,
+and no cell is added, removed or moved. The new wiring uses Metal1 to
+Metal5 and Via1 to Via4, so nine masks change. The read-data register
+keeps +0.781 ns of setup at worst (+1.267 ns before), and the block's
+slack is that of release 1.3. runs/eco1.rst and runs/eco1-stage.rst have
+the logic, the nets and the figures of the first application on release
+1.2, runs/sram-antennas.rst those on release 1.3, and
+runs/img/routed_eco1.png the layout with the rerouted nets in blue.
 
 ## ECO 2
 
@@ -221,18 +236,17 @@ fail, and with the patch they pass (runs/eco2.rst). CI runs the sign-off
 groups on the sources of this copy too (`make eco2-function`).
 
 flow/eco2.tcl (`make eco2-layout`) builds the new D input of the overrun
-register from cluster 60 (an xor2, a mux2, an o21ai and two inverters),
-lifting 10 ties, and routes the 11 changed nets and the two held nets that
-the router's first session met, with every other net held. It takes ECO
-1's procedures from ECO 1's script, which stays as it ran. No cell is
-added, removed or moved, and the wiring uses Metal1 to Metal5 and Via1 to
-Via4. The symbol registers' nets now reach the cluster some 300 um away,
-and the block's setup slack falls from +0.103 to +0.088 ns. The worst path
-(u_input.in_sos to u_input.pilot_count[2]) is the release's, and its launch
-clock is 9 ps later: the clock leaf that serves burst_symbol[7] and
-u_input.in_sos carries 11.8 fF more. The rerouted symbol nets run past it,
-and their coupling is the likely cause; it was not isolated.
-runs/img/routed_eco2.png shows the rerouted nets in blue.
+register from the nearest cluster whose pins are free of Metal2 (an xor2,
+a mux2, an o21ai and two inverters), lifting 10 ties, and routes the 11
+changed nets and any held net that the router's first session meets, with
+every other net held. It takes ECO 1's procedures from ECO 1's script. On
+release 1.3 the six nearer clusters each had a needed pin under Metal2, so
+the change sits in cluster 37, 454 um from the overrun register, and one
+held net (u_symbuf.g_track[1].owner[2]) was routed again with it. No cell
+is added, removed or moved, and the wiring uses Metal1 to Metal5 and Via1
+to Via4. The symbol registers' nets grew to 413 to 724 um; the overrun
+register keeps +2.465 ns of setup and the block's slack is that of release
+1.3. runs/img/routed_eco2.png shows the rerouted nets in blue.
 
 Timing hold between the clocks in shift was not chosen. At the fast corner
 the core clock reaches its registers up to 0.8 ns after the fabric clock
@@ -271,13 +285,31 @@ estimates).
 
 ## Open items and weaknesses
 
-Nothing of release 1.2, ECO 1 or ECO 2 is open, and signoff/pending is
-empty. Not done: `signoff run --release` on the ECO configurations, and one
-uninterrupted `make signoff` of the three from a clean clone of the final
-commit (the clean clone of this session built them with `make` in three
-steps, ran the three sign-off commands and the own checks side by side,
-and ran ECO 1's sign-off again alone; runs/eco2.rst).
+signoff/pending holds one row, a 'tool:' row on the `antenna` check of
+all three configurations. Sign-off's check runs check_antennas, which
+sees neither the metal nor the gates inside the SRAMs, and the kit's deck
+counts a driver that only a higher metal joins, so neither finds the fault
+of release 1.2. `make antenna-check` stands in on each GDS and is one of
+the own checks.
 
+Not done: `signoff run --release` on any configuration of release 1.3,
+and one uninterrupted `make signoff` of the three from a clean clone. The
+layouts, views, sign-off runs and own checks of release 1.3 were run step
+by step with `make` in this repository's build folder, on 8 cores for the
+layouts and with the sign-off runs side by side.
+
+These weaknesses stand:
+
+- An SRAM input's diode sits 30 to 87 um from its pin, since the halo is
+  30 um and the first rows in front of a macro hold its read-data
+  registers. It guards the gate only from the layer at which the route
+  joins it to the pin, so a route that reaches the pin above the diode's
+  join can still break the ratio. `make antenna-check` measures every
+  build; on release 1.3 no SRAM gate is at the limit.
+- `make antenna-check` lets a gate up to 1.1 times the limit stand, and
+  names the cell that holds each gate, not its net or pin. On release 1.3
+  one buffer input (fanout5487) stands at 200 against 200 on Metal4. The
+  check takes about half an hour a GDS.
 These weaknesses stand:
 
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
@@ -296,14 +328,14 @@ These weaknesses stand:
 - The detailed router gives no marker for an open net, so the route and ECO
   stages' gates (router markers and antenna nets) do not see one. Opens are
   found only by the sign-off run (`routing`, `lvs`), as on 91d7feb.
-- ECO 1's nearest usable cluster lay 231 um from the read-data register, so
-  each bit's read data detours there and back and the register keeps
-  +0.878 ns of the 1.45 ns it had. A spare flop cannot be used without a
+- ECO 1's nearest usable cluster lies 231 um from the read-data register,
+  so each bit's read data detours there and back and the register keeps
+  +0.781 ns of the 1.27 ns it had on release 1.3. A spare flop cannot be used without a
   ninth load on a leaf of the tree and a scan change (doc/design_review.rst,
   P1).
-- ECO 2's cluster lies some 300 um from the symbol registers and 500 um
-  from the overrun register, so four symbol nets grew to 300 to 529 um and
-  the block lost 15 ps of setup on a path that ECO 2 did not touch.
+- ECO 2's cluster lies 454 um from the overrun register, since every
+  nearer cluster has a needed pin under Metal2, so four symbol nets grew to
+  413 to 724 um. The overrun register keeps +2.465 ns of setup.
 - ECO 2's overrun check tells a burst's own symbol from a later one by
   bits 3:2 of the last written symbol. That holds because LLR_DELAY is 13
   bits wide and a symbol takes at least 800 cycles; a wider LLR_DELAY
@@ -372,14 +404,15 @@ empty HOME, CI took 538 s.
 | `make eco` | setup, hold and transition repair on the routed database, on extracted parasitics |
 | `make handoff` | hand-off views in build/ofdmrx/handoff: GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin map |
 | `make views` | checks the abstract and copies it and the Liberty models into views/ |
-| `make signoff` | release 1.2, ECO 1 and ECO 2 to GDS and their hand-off views, then `signoff run` on the three configurations and the own checks side by side |
+| `make signoff` | release 1.3, ECO 1 and ECO 2 to GDS and their hand-off views, then `signoff run` on the three configurations one after another, beside the own checks |
+| `make antenna-check` | antenna ratios on build/ofdmrx/final.gds with the SRAMs' layouts, a driver or diode counted from the layer that joins it (scripts/antenna_check.py, about half an hour) |
 | `make tie-report` | spans of the tie nets on build/ofdmrx/final.odb, to macro pins and to standard cells |
 | `make spare-report` | spare clusters on build/ofdmrx/final.odb: contents, ties, placement, reach (also on ECO 1, with its used spares) |
 | `make eco1-src`, `make eco1-function` | ECO 1's patched copy of the sources, and the sign-off groups on it |
 | `make eco1`, `make eco1-check` | ECO 1 on the release database with its hand-off views in build/ofdmrx_eco1, and a simulation of its read inputs |
 | `make eco1-views` | checks ECO 1's abstract and copies it and its timing models into views/eco1 |
 | `make eco2-src`, `make eco2-function`, `make eco2-layout`, `make eco2-views` | the same for ECO 2, on ECO 1's final database |
-| `make own-checks`, `make own-checks-eco1`, `make own-checks-eco2` | scan shift, four-state, Result 1, port table, latency, clock, timing-model and spare checks, on the release and on each ECO (chains and port table compared with the release's) |
+| `make own-checks`, `make own-checks-eco1`, `make own-checks-eco2` | scan shift, four-state, Result 1, port table, latency, clock, timing-model, spare and antenna checks, on the release and on each ECO (chains and port table compared with the release's) |
 
 The build folder is `build/`, and every stage starts again only when the
 content of its inputs changes.
