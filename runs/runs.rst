@@ -529,12 +529,12 @@ parasitics.
      - SRAM antennas (The check)
    * - release 1.3: diodes at every SRAM input and every gate an SRAM output drives
      - f587ba5
-     - sign-off run of ofdmrx
+     - sign-off run of ofdmrx, SIGNOFF FAIL (rtl)
      - +0.082
      - 0
      - +0.038
      - 0
-     - LVS clean; DRC still running when recorded
+     - 0 router markers, 0 DRC markers, LVS clean
      - 255,261 with fill, 3,460 diodes (2,768 at the SRAMs)
      - 61.2%
      - SRAM antennas (The fix)

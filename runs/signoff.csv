@@ -1,19 +1,19 @@
 name,figure,value
 ofdmrx,bench_subcarriers_per_kcycle,1000
-ofdmrx,cell_area_um2,1.71308e+06
+ofdmrx,cell_area_um2,1.72825e+06
 ofdmrx,core_area_um2,4.75605e+06
 ofdmrx,core_aspect_ratio,1.80022
 ofdmrx,die_area_um2,4.85564e+06
-ofdmrx,excepted_endpoints,32846
+ofdmrx,excepted_endpoints,32864
 ofdmrx,exceptions,12
-ofdmrx,hold_slack_ns,0.036221
+ofdmrx,hold_slack_ns,0.038054
 ofdmrx,max_delays_ns,68.7
 ofdmrx,period_ns,8.7
-ofdmrx,power_mw,82.1782
-ofdmrx,setup_slack_ns,0.102918
+ofdmrx,power_mw,82.1787
+ofdmrx,setup_slack_ns,0.081815
 ofdmrx,synth_cells,74170
-ofdmrx,timed_endpoints,71449
-ofdmrx,wire_length_um,5.67051e+06
+ofdmrx,timed_endpoints,71458
+ofdmrx,wire_length_um,5.69465e+06
 ofdmrx_eco1,bench_subcarriers_per_kcycle,1000
 ofdmrx_eco1,cell_area_um2,1.71308e+06
 ofdmrx_eco1,core_area_um2,4.75605e+06

@@ -46,18 +46,27 @@ machine from the flow of this commit (runs/sram-antennas.rst):
   (fanout5487) stand at 200 against 200 on Metal4. On release 1.2,
   rebuilt from 6cabb19, it fails with the two gates behind A_DIN[0] of
   u_chest1.u_ram.u_lo above 220 on Metal4.
-- Sign-off of release 1.3 and ECO 2: `signoff run signoff/ofdmrx.toml -j 4
-  --record` and `signoff run signoff/ofdmrx_eco2.toml -j 3 --record` were
-  still running when this commit was made. The release had passed 26
-  checks (slack, antenna, lvs, routing, power, ir and gatesim among them)
-  and ECO 2 24 (frozen, equiv and slack among them), with none failed;
-  drc, rtl and mutants were still running. Both give +0.082 ns setup and
-  +0.038 ns hold at the fast corner.
+- Release 1.3's sign-off run (`signoff run signoff/ofdmrx.toml -j 4
+  --record`) gave `SIGNOFF FAIL ofdmrx (not signed off): 29 passed;
+  failed: rtl`, with +0.082 ns setup, +0.038 ns hold at the fast corner,
+  0 DRC markers, LVS clean and 0.08% IR drop. The rtl check, run beside
+  three other sign-off runs, left 4,233 registers and the 8 memory enables
+  of u_chest0's macros unmatched and 940 registers undecided, and reported
+  one register (buf_slot) as different. In the same run `equiv` proved the
+  final netlist equal to the synthesized one at every point, and `gatesim`
+  passed; the synthesized netlist comes from the same sources and script as
+  release 1.2's, whose rtl check passed. Run again alone (`--only rtl`),
+  the check left 36 registers of u_chest0 unmatched, every one fed through
+  u_chest0.half[0:6]. Synthesis merged that counter with the equal
+  u_chest1.half, whose flops drive both, and the check found no partner
+  for it. The same merge is in release 1.2's netlist. The check stays in
+  signoff/pending with these figures.
+- ECO 2's sign-off run (`signoff run signoff/ofdmrx_eco2.toml -j 3
+  --record`) was still running when this commit was made. ECO2_RUN
 - Sign-off of ECO 1: its first run was killed by the kernel for memory
   while four runs shared the machine. Started again, it had passed 11
   checks, none failed, when this commit was made.
-- Every own check of release 1.3 and ECO 1 passed, and those of ECO 2 run
-  so far (scan, four-state, Result 1, port table, latency and clock).
+- Every own check of release 1.3, ECO 1 and ECO 2 passed.
 
 Release 1.3, ECO 1 and ECO 2 are therefore not signed off yet.
 
@@ -83,21 +92,21 @@ figures of release 1.0 and 1.1 that the work order named. Release 1.0 and
 | hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.038 ns fast, +0.165 slow, +0.082 typical | +0.038 ns fast, from the ECO stage | +0.038 ns fast, +0.165 slow, +0.082 typical | `signoff run` |
 | core clock mean register arrival, slow corner | at most 2.5 ns | 2.06 ns | 2.07 ns | 2.07 ns | 2.07 ns | `make clock-check` with the hand-off SPEF |
 | core clock register arrival, max minus min, slow corner | at most 0.6 ns | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.92 to 2.31 ns) | 0.38 ns (1.93 to 2.31 ns) | 0.37 ns (1.93 to 2.31 ns) | as above |
-| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 23.2 mW | passes (power check) | sign-off still running | passes (power check) | `signoff run` |
-| total power, sustained workload | at most 95 mW (goal) | 82.2 mW | passes (power check) | sign-off still running | passes (power check) | `signoff run` |
+| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 23.2 mW | 23.2 mW | sign-off still running | passes (power check) | `signoff run` |
+| total power, sustained workload | at most 95 mW (goal) | 82.2 mW | 82.2 mW | sign-off still running | passes (power check) | `signoff run` |
 | throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | bench workload run |
 | latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
 | buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | 8 on every beat of eleven runs of the patched bench | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
-| instances | about 32,000 | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | 74,170 synthesized; 255,261 with fill, of which 3,460 diodes (2,768 at the SRAMs) and 1,207 spares | the same cells | the same cells | `signoff run` (placed cells less the spares) |
-| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 14 used (13 gates and buffers and one diode), every other spare tied and FIXED | model and spare checks still running at this commit | `make spare-report` |
+| instances | about 32,000 | 74,170 synthesized, 91,214 placed without fill and spares, and 1,207 spares | 74,170 synthesized, 93,996 placed without fill and spares (3,460 diodes among them), and 1,207 spares | the same cells | the same cells | `signoff run` (placed cells less the spares) |
+| spare cells | every row point within 250 um of a cluster, about 0.9% of the cell area | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 71 clusters, 1,207 cells, 15,072 um2 (0.89%), every row point within 220.5 um | 14 used (13 gates and buffers and one diode), every other spare tied and FIXED | 19 used (14 by ECO 1, 5 by ECO 2), every other spare tied and FIXED | `make spare-report` |
 | outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 61.2% routed | the same outline, 61.2% routed | the same, 61.2% routed | the same, 61.2% routed | floorplan and `make clock-check` |
 | routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | wires on Metal1 to Metal5 only | `signoff run` |
 | global routing | no overflow | 0 | 0 | not run (only the changed nets are routed) | not run (only the changed nets are routed) | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, LVS clean; DRC still running at this commit | 0 router markers at the ECO stage; sign-off still running | 0 router markers, LVS clean; DRC still running at this commit | `signoff run` |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers at the ECO stage; sign-off still running | 0 router markers, LVS clean; DRC still running at this commit | `signoff run` |
 | antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
 | antennas with the SRAMs' layouts, a driver counted from the layer that joins it | at most the LEF's ratio (200 on metal); up to 1.1 times it may stand | fails: two gates behind u_chest1.u_ram.u_lo/A_DIN[0] above 220 on Metal4; two of one flop at 201 stand (rebuilt from 6cabb19) | passes: no SRAM gate at the limit; two gates of fanout5487 stand at 200 on Metal4 | passes, the same two gates stand | passes, the same two gates stand | `make antenna-check` on final.gds |
 | static IR drop | 3% per rail | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.08% (0.99 mV), the same feed points | sign-off still running | still running at this commit | `signoff run` |
-| clock slew at register pins | 150 ps at the typical corner | 121.9 ps | passes (clocks check) | sign-off still running | passes (clocks check) | `signoff run` |
+| clock slew at register pins | 150 ps at the typical corner | 121.9 ps | 105.2 ps | sign-off still running | passes (clocks check) | `signoff run` |
 | port registers | within 500 ps of the mean clock arrival | -71 to +38 ps | -113 to +66 ps | -113 to +66 ps | -110 to +62 ps | `make clock-check` |
 | fanout on clock nets | at most 8 | passes | passes | sign-off still running | passes | `signoff run` |
 | longest tie net to macro pins | short | 110 um (89 of 370 over 80 um, median 63 um) | 148 um with the diodes (155 of 370 over 80 um, median 73 um) | not measured | not measured | `make tie-report` on each release's final.odb |
