@@ -556,7 +556,7 @@ parasitics.
      - 0
      - +0.038
      - not run
-     - LVS clean; DRC still running when recorded
+     - 0 router markers, 0 DRC markers, LVS clean
      - 0 cells added, removed, moved or resized, 13 nets rerouted
      -
      - SRAM antennas (ECO 1 and ECO 2)

@@ -126,9 +126,10 @@ Sign-off
 
 The three sign-off runs (``--record``) and the own checks shared the
 machine with the antenna checks. ECO 1's first run was killed by the
-kernel for memory and was started again. When the record was written,
-the release's run had passed 26 checks and ECO 2's 24, none failed, with
-drc, rtl and mutants still running; ECO 1's second run had passed 11.
+kernel for memory and was started again. When the record was last
+written, ECO 2's run had passed 29 checks (drc, ir, gatesim and mutants
+among them) with its rtl check still running, and ECO 1's second run had
+passed 21, none failed.
 Timing from the release's and ECO 2's runs::
 
     ofdmrx       slow  worst max 0.081815  worst min 0.165237

@@ -62,10 +62,14 @@ machine from the flow of this commit (runs/sram-antennas.rst):
   for it. The same merge is in release 1.2's netlist. The check stays in
   signoff/pending with these figures.
 - ECO 2's sign-off run (`signoff run signoff/ofdmrx_eco2.toml -j 3
-  --record`) was still running when this commit was made. ECO2_RUN
+  --record`) had passed 29 checks when this commit was made, none failed
+  (frozen, equiv, slack at +0.082 and +0.038 ns, drc with 0 markers, lvs,
+  ir at 0.08%, gatesim and mutants among them), and its rtl check was
+  still running.
 - Sign-off of ECO 1: its first run was killed by the kernel for memory
-  while four runs shared the machine. Started again, it had passed 11
-  checks, none failed, when this commit was made.
+  while four runs shared the machine. Started again, it had passed 21
+  checks, none failed, when this commit was made (frozen, equiv, slack,
+  lvs and routing among them).
 - Every own check of release 1.3, ECO 1 and ECO 2 passed.
 
 Release 1.3, ECO 1 and ECO 2 are therefore not signed off yet.
@@ -102,10 +106,10 @@ figures of release 1.0 and 1.1 that the work order named. Release 1.0 and
 | outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 61.2% routed | the same outline, 61.2% routed | the same, 61.2% routed | the same, 61.2% routed | floorplan and `make clock-check` |
 | routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | wires on Metal1 to Metal5 only | `signoff run` |
 | global routing | no overflow | 0 | 0 | not run (only the changed nets are routed) | not run (only the changed nets are routed) | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers at the ECO stage; sign-off still running | 0 router markers, LVS clean; DRC still running at this commit | `signoff run` |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers at the ECO stage; sign-off still running | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
 | antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
 | antennas with the SRAMs' layouts, a driver counted from the layer that joins it | at most the LEF's ratio (200 on metal); up to 1.1 times it may stand | fails: two gates behind u_chest1.u_ram.u_lo/A_DIN[0] above 220 on Metal4; two of one flop at 201 stand (rebuilt from 6cabb19) | passes: no SRAM gate at the limit; two gates of fanout5487 stand at 200 on Metal4 | passes, the same two gates stand | passes, the same two gates stand | `make antenna-check` on final.gds |
-| static IR drop | 3% per rail | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.08% (0.99 mV), the same feed points | sign-off still running | still running at this commit | `signoff run` |
+| static IR drop | 3% per rail | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.08% (0.99 mV), the same feed points | sign-off still running | 0.08% (0.99 mV) | `signoff run` |
 | clock slew at register pins | 150 ps at the typical corner | 121.9 ps | 105.2 ps | sign-off still running | passes (clocks check) | `signoff run` |
 | port registers | within 500 ps of the mean clock arrival | -71 to +38 ps | -113 to +66 ps | -113 to +66 ps | -110 to +62 ps | `make clock-check` |
 | fanout on clock nets | at most 8 | passes | passes | sign-off still running | passes | `signoff run` |
