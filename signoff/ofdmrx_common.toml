@@ -64,6 +64,13 @@ modes = ["shift"]
 input_ns = [0.0, 11.0]
 output_ns = [0.0, 11.0]
 
+# Both estimators load half from the same cfg_alpha, clock and reset, so synthesis keeps one copy:
+# the flop is named after u_chest1.half and its output net after u_chest0.half. The rtl check
+# pairs that copy with u_chest1.half only, so u_chest0.half is listed here as moved.
+[[retimed]]
+registers = ["u_chest0.half*"]
+reason = "synthesis merged u_chest0.half into the equal u_chest1.half (same cfg_alpha, clock and reset), so one flop drives both estimators"
+
 # Clock-domain crossings. Registers go by instance name, which synthesis ends in $_DFF...: the
 # output nets carry the names of the ports they drive.
 [[crossing]]
