@@ -642,10 +642,11 @@ Macros
   start. The macros' abstracts give an input's gate area but only part of
   the metal inside the macro, which alone can take 41% of the ratio, so
   check_antennas can pass a net that breaks the ratio once the macros'
-  layouts are merged. A diode on every pin keeps each of these nets within
-  the ratio whatever route it gets. ``make antenna-check`` measures the
-  ratios on the GDS with the macros' layouts, and counts a driver or diode
-  only from the layer at which the gate's metal reaches it.
+  layouts are merged. A diode protects the gate from the layer at which the
+  route joins it, so a route that reaches the pin on a higher layer than
+  the diode's join can still break the ratio. ``make antenna-check``
+  measures the ratios on the GDS with the macros' layouts, and counts a
+  driver or diode only from the layer at which the gate's metal reaches it.
 
 Regions
   The macros leave four regions for the standard cells.
@@ -1267,8 +1268,19 @@ compare points (``u_demap.a_half_2`` and others, most of them bits of the
 estimators' and the derotator's product registers) are not proved. They
 rest on 20,000 random cycles of simulation, which found no difference, so
 for those registers the check is a simulation and not a proof. On release
-1.1 the check left 307 points to simulation, with the same registers first
-in its list.
+1.3 it leaves 302 points to simulation, with the same registers first in
+its list.
+
+Synthesis keeps one copy of the estimators' rounding constant ``half``,
+since both load it from ``cfg_alpha`` with the same clock and reset. The
+flop is named after ``u_chest1.half`` and drives the net
+``u_chest0.half``, and the check finds no partner for ``u_chest0.half``.
+The sign-off configuration lists ``u_chest0.half`` under ``[[retimed]]``,
+so the 36 registers it feeds (``blend_step_i`` and ``blend_step_q`` of
+``u_chest0``) may rest on the random runs too. On release 1.3 the check
+proved them. In ECO 2's run they were among 1,300 of 42,474 points left
+to the random runs, most of them bits of the estimators' and the
+combiner's product registers, which the runs on release 1.3 proved.
 
 Our own checks cover what the sign-off tool does not:
 
@@ -1289,7 +1301,10 @@ Our own checks cover what the sign-off tool does not:
   most 0.6 ns) and the port registers' offsets from the mean arrival, on the
   hand-off parasitics,
 * ``make model-check-views``, the hand-off timing models against the
-  database they were written from.
+  database they were written from,
+* ``make spare-report``, the spare clusters' contents, ties and reach,
+* ``make antenna-check``, the antenna ratios on the GDS with the SRAMs'
+  layouts (see Floorplan), which the sign-off check cannot see.
 
 Mutants that survive
 --------------------

@@ -540,18 +540,18 @@ parasitics.
      - SRAM antennas (The fix)
    * - ECO 1 on release 1.3: held nets named in a marker routed with the change
      - 52fc569
-     - sign-off run of ofdmrx_eco1
-     - +0.082 (eco1 stage)
+     - sign-off run of ofdmrx_eco1, SIGNOFF PASS (with b9d5984's configuration)
+     - +0.082
      - 0
-     - +0.038 (eco1 stage)
+     - +0.038
      - not run
-     - sign-off still running when recorded
-     - 0 cells added, removed, moved or resized, 32 nets rerouted
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 0 cells added, removed, moved or resized, 31 nets rerouted
      -
-     - SRAM antennas (ECO 1 and ECO 2)
+     - SRAM antennas (ECO 1 and ECO 2), Sign-off of release 1.3
    * - ECO 2 on release 1.3
      - 52fc569
-     - sign-off run of ofdmrx_eco2
+     - sign-off run of ofdmrx_eco2, SIGNOFF PASS (with b9d5984's configuration)
      - +0.082
      - 0
      - +0.038
@@ -559,10 +559,21 @@ parasitics.
      - 0 router markers, 0 DRC markers, LVS clean
      - 0 cells added, removed, moved or resized, 13 nets rerouted
      -
-     - SRAM antennas (ECO 1 and ECO 2)
+     - SRAM antennas (ECO 1 and ECO 2), Sign-off of release 1.3
+   * - release 1.3 with u_chest0.half under ``[[retimed]]``
+     - b9d5984
+     - sign-off run of ofdmrx with ``--release``, SIGNOFF PASS
+     - +0.082
+     - 0
+     - +0.038
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 95,203 placed
+     - 61.6% (sign-off)
+     - Sign-off of release 1.3
 
-The trial synthesis over NUM_TAPS and the cause of the failing RTL
-comparison are in records of their own, and so is the study of the wires
+The trial synthesis over NUM_TAPS, the cause of the failing RTL
+comparison and the sign-off of release 1.3 are in records of their own, and so is the study of the wires
 the eco stage routed again (eco-reroute.rst). Sign-off figures of release 1.0 are
 in runs/signoff.csv, and its worst paths in paths_release_1.0.txt. Excerpts
 of the reports of the last placement are in place_paths_11787e5.txt, with

@@ -124,45 +124,8 @@ two gates of fanout5487 standing at 200 on Metal4 and none inside an SRAM.
 Sign-off
 --------
 
-The three sign-off runs (``--record``) and the own checks shared the
-machine with the antenna checks. ECO 1's first run was killed by the
-kernel for memory and was started again. When the record was last
-written, ECO 2's run had passed 29 checks (drc, ir, gatesim and mutants
-among them) with its rtl check still running, and ECO 1's second run had
-passed 21, none failed.
-Timing from the release's and ECO 2's runs::
-
-    ofdmrx       slow  worst max 0.081815  worst min 0.165237
-    ofdmrx       typ   worst max 3.208005  worst min 0.081655
-    ofdmrx       fast  worst max 3.535499  worst min 0.038063
-    ofdmrx_eco2  slow  worst max 0.081815  worst min 0.165237
-    ofdmrx_eco2  fast  worst max 3.535917  worst min 0.038063
-
-The release's run ended ``SIGNOFF FAIL ofdmrx (not signed off): 29 passed;
-failed: rtl``::
-
-    FAIL  rtl          4 of 6 items passed, 8507 s
-        fail registers: 4234 of 13114 registers' next states differ from the RTL: buf_slot, u_cdc.rdata[0], u_chest0.align_blend, ...
-        fail macros: 8 of 2384 macro inputs differ from the RTL: u_chest0.u_ram.u_lo/A_MEN, u_chest0.u_ram.u_lo/A_WEN, ...
-
-Its points.txt has 4,233 unmatched registers, 8 unmatched macro inputs,
-940 undecided registers and one that differs (buf_slot). The same run's
-``equiv`` proved the final netlist equal to the synthesized one with no
-point left, and ``gatesim`` passed. Run again alone::
-
-    FAIL  rtl          5 of 6 items passed, 2130 s
-        fail registers: 36 of 13433 registers' next states differ from the RTL: u_chest0.blend_step_i[0], ...
-        note: 7 registers of the RTL have no partner: u_chest0.half[0], u_chest0.half[1], ...
-        note: every difference comes through those registers: ...
-
-In both netlists of release 1.2 and 1.3, ``u_chest1.half[0]$_DFF_PN0_``
-drives the net ``u_chest0.half[0]``: synthesis merged the two equal
-counters. Release 1.2's rtl check matched them; these two runs did not,
-and the two runs of the same check on the same netlist disagree. The check
-is listed in signoff/pending with these figures. A third run, with
-u_chest0.half listed under ``[[retimed]]`` in a scratch configuration, was
-started to see whether the rest then proves.
-
+The sign-off runs of release 1.3, ECO 1 and ECO 2, and the ``rtl`` check
+that failed on release 1.3 at first, are in signoff-release-1.3.rst.
 Every own check of the release, ECO 1 and ECO 2 passed (scan shift,
-four-state, Result 1, port table, latency, clock, timing model, spares).
-Not run: ``signoff run --release``, and one uninterrupted ``make signoff``.
+four-state, Result 1, port table, latency, clock, timing model, spares and
+antennas).

@@ -17,14 +17,10 @@ eight SRAM macros.
 ECO 2 on release 1.3 is the current design. Release 1.3 is release 1.2
 with an antenna diode in the row nearest every SRAM input and beside every
 gate that an SRAM output drives, 2,768 in all (doc/plan.rst, Floorplan).
-The GDS of release 1.2, measured with the SRAMs' layouts and a driver
-counted only from the layer that joins it, has one net over the ratio
-(the net into A_DIN[0] of u_chest1.u_ram.u_lo, 221 on Metal4 against the
-technology LEF's 200), and ECO 1 and ECO 2 inherit it. Sign-off's
-`antenna` check cannot see it, since check_antennas knows neither the metal
-nor the gates inside an SRAM. `make antenna-check` measures it, and
-signoff/pending keeps the antenna check open with a 'tool:' row for that
-reason (runs/sram-antennas.rst).
+With the SRAMs' layouts merged and a driver counted only from the layer
+that joins it, one net of release 1.2 (into A_DIN[0] of
+u_chest1.u_ram.u_lo) reaches 221 on Metal4 against the technology LEF's
+200, which sign-off's `antenna` check cannot see (runs/sram-antennas.rst).
 
 Release 1.3 keeps the frozen RTL (commit b90df52, NUM_TAPS 2, all eight
 macros), the testbench, the cases, the outline, the synthesis, the
@@ -32,47 +28,29 @@ placement with its spare clusters and the clock tree of release 1.2; the
 diodes go in at the start of the global route stage, and every stage from
 there on ran again. ECO 1 (STATE[4:2] reads the number of pending maps)
 and ECO 2 (no OVERRUN while a burst reads its own symbol, and a_read_lead
-bounded by the burst start) were applied again to the new database by
-their own scripts. ECO 1's route now also releases a held design net that
-the router's markers name, as ECO 2's already did, and ECO 2 took its
-cells from cluster 37, since the clusters nearer its registers each have a
-needed pin under Metal2.
+bounded by the burst start) are applied to the new database by their own
+scripts.
 
-Results, from the databases that this repository's `make` built on a new
-machine from the flow of this commit (runs/sram-antennas.rst):
+Sign-off, on the databases that this repository's `make` built from the
+flow of this commit (runs/signoff-release-1.3.rst):
 
-- `make antenna-check` passes on the GDS of release 1.3, ECO 1 and ECO 2.
-  No gate inside an SRAM is at the limit, and two gates of one buffer
-  (fanout5487) stand at 200 against 200 on Metal4. On release 1.2,
-  rebuilt from 6cabb19, it fails with the two gates behind A_DIN[0] of
-  u_chest1.u_ram.u_lo above 220 on Metal4.
-- Release 1.3's sign-off run (`signoff run signoff/ofdmrx.toml -j 4
-  --record`) gave `SIGNOFF FAIL ofdmrx (not signed off): 29 passed;
-  failed: rtl`, with +0.082 ns setup, +0.038 ns hold at the fast corner,
-  0 DRC markers, LVS clean and 0.08% IR drop. The rtl check, run beside
-  three other sign-off runs, left 4,233 registers and the 8 memory enables
-  of u_chest0's macros unmatched and 940 registers undecided, and reported
-  one register (buf_slot) as different. In the same run `equiv` proved the
-  final netlist equal to the synthesized one at every point, and `gatesim`
-  passed; the synthesized netlist comes from the same sources and script as
-  release 1.2's, whose rtl check passed. Run again alone (`--only rtl`),
-  the check left 36 registers of u_chest0 unmatched, every one fed through
-  u_chest0.half[0:6]. Synthesis merged that counter with the equal
-  u_chest1.half, whose flops drive both, and the check found no partner
-  for it. The same merge is in release 1.2's netlist. The check stays in
-  signoff/pending with these figures.
-- ECO 2's sign-off run (`signoff run signoff/ofdmrx_eco2.toml -j 3
-  --record`) had passed 29 checks when this commit was made, none failed
-  (frozen, equiv, slack at +0.082 and +0.038 ns, drc with 0 markers, lvs,
-  ir at 0.08%, gatesim and mutants among them), and its rtl check was
-  still running.
-- Sign-off of ECO 1: its first run was killed by the kernel for memory
-  while four runs shared the machine. Started again, it had passed 21
-  checks, none failed, when this commit was made (frozen, equiv, slack,
-  lvs and routing among them).
-- Every own check of release 1.3, ECO 1 and ECO 2 passed.
+| configuration | command | verdict |
+| --- | --- | --- |
+| release 1.3 | `signoff run signoff/ofdmrx.toml --release` | `SIGNOFF PASS ofdmrx: 31 passed; not applicable: frozen, levels, faults` |
+| ECO 1 | `signoff run signoff/ofdmrx_eco1.toml --record` | `SIGNOFF PASS ofdmrx_eco1: 31 passed; not applicable: levels, faults, record` |
+| ECO 2 | `signoff run signoff/ofdmrx_eco2.toml --record` | `SIGNOFF PASS ofdmrx_eco2: 31 passed; not applicable: levels, faults, record` |
 
-Release 1.3, ECO 1 and ECO 2 are therefore not signed off yet.
+Release 1.3 and ECO 2 ran side by side on 5 cores each, and ECO 1 on 8
+cores after release 1.3 had finished. Every own check of release 1.3,
+ECO 1 and ECO 2 passed on these databases: scan shift, four-state,
+Result 1, port table, latency, clock, timing model, spares and antennas
+(`make own-checks`, `make own-checks-eco1`, `make own-checks-eco2`).
+signoff/pending is empty.
+
+Synthesis keeps one flop for the two equal `half` registers of the
+estimators, named after u_chest1.half, and the `rtl` check pairs it with
+that register only. signoff/ofdmrx_common.toml therefore lists
+u_chest0.half under `[[retimed]]` (doc/plan.rst, Verification).
 
 Release 1.1 (commit a19908c) and release 1.0 (commit caaf90f) were signed
 off in their time (runs/release-1.1.rst, runs/release-1.0.rst). The runs
@@ -82,7 +60,8 @@ and their records are in runs/ (start with runs/runs.rst).
 
 The figures of release 1.3, ECO 1 and ECO 2 are from their sign-off runs
 and own checks on the databases that this repository's `make` built from
-the flow of this commit (runs/sram-antennas.rst). Release 1.2's are from
+the flow of this commit (runs/sram-antennas.rst,
+runs/signoff-release-1.3.rst). Release 1.2's are from
 the sign-off run and the own checks of its `make signoff`
 (runs/release-1.2.rst), except the antenna count with the SRAMs' layouts,
 which was taken on release 1.2 rebuilt from 6cabb19. A row that takes a
@@ -92,12 +71,12 @@ figures of release 1.0 and 1.1 that the work order named. Release 1.0 and
 
 | target | specification or bar | release 1.2 | release 1.3 | ECO 1 | ECO 2 | from |
 | --- | --- | --- | --- | --- | --- | --- |
-| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.103 ns | +0.082 ns | +0.082 ns (the read-data register +0.781 ns), from the ECO stage; sign-off still running | +0.082 ns (the overrun register +2.465 ns) | `signoff run` |
-| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.038 ns fast, +0.165 slow, +0.082 typical | +0.038 ns fast, from the ECO stage | +0.038 ns fast, +0.165 slow, +0.082 typical | `signoff run` |
+| setup slack, slow corner | 8.70 ns, >= 0; from release 1.1 at least +0.058 ns | +0.103 ns | +0.082 ns | +0.082 ns (the read-data register +0.781 ns) | +0.082 ns (the overrun register +2.465 ns) | `signoff run` |
+| hold slack, every corner | >= 0 with 50 ps uncertainty; from release 1.1 at least +0.025 ns | +0.036 ns fast, +0.154 slow, +0.083 typical | +0.038 ns fast, +0.165 slow, +0.082 typical | +0.038 ns fast, +0.165 slow, +0.082 typical | +0.038 ns fast, +0.165 slow, +0.082 typical | `signoff run` |
 | core clock mean register arrival, slow corner | at most 2.5 ns | 2.06 ns | 2.07 ns | 2.07 ns | 2.07 ns | `make clock-check` with the hand-off SPEF |
 | core clock register arrival, max minus min, slow corner | at most 0.6 ns | 0.38 ns (1.90 to 2.28 ns) | 0.38 ns (1.92 to 2.31 ns) | 0.38 ns (1.93 to 2.31 ns) | 0.37 ns (1.93 to 2.31 ns) | as above |
-| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 23.2 mW | 23.2 mW | sign-off still running | passes (power check) | `signoff run` |
-| total power, sustained workload | at most 95 mW (goal) | 82.2 mW | 82.2 mW | sign-off still running | passes (power check) | `signoff run` |
+| clock power | at most 30 mW (goal in signoff/ofdmrx_common.toml) | 23.2 mW | 23.2 mW | 23.2 mW | 23.2 mW | `signoff run` |
+| total power, sustained workload | at most 95 mW (goal) | 82.2 mW | 82.2 mW | 82.2 mW | 82.2 mW | `signoff run` |
 | throughput | 1,000 subcarriers per 1,000 cycles (115 M/s) | 1000 | 1000 | 1000 | 1000 | bench workload run |
 | latency | LLR_DELAY after the start marker, independent of the map | exact on every burst | exact on every burst | exact on every burst | exact on every burst | bench |
 | buffer read to output port | at most 8 cycles | 8 on every beat of eleven runs | 8 on every beat of eleven runs | 8 on every beat of eleven runs of the patched bench | 8 on every beat of eleven runs of the patched bench | `make latency-check` |
@@ -106,13 +85,13 @@ figures of release 1.0 and 1.1 that the work order named. Release 1.0 and
 | outline | 1.8:1, 52% starting utilization | core 2,926.08 x 1,625.40 um (1.80), 51.9% at the floorplan, 61.2% routed | the same outline, 61.2% routed | the same, 61.2% routed | the same, 61.2% routed | floorplan and `make clock-check` |
 | routing layers | signals Metal2 to TopMetal1, no TopMetal2 | no TopMetal2 wire | no TopMetal2 wire | wires on Metal1 to Metal5 only | wires on Metal1 to Metal5 only | `signoff run` |
 | global routing | no overflow | 0 | 0 | not run (only the changed nets are routed) | not run (only the changed nets are routed) | global route stage |
-| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers at the ECO stage; sign-off still running | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
+| detailed routing, DRC, LVS | clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | 0 router markers, 0 DRC markers, LVS clean | `signoff run` |
 | antennas | clean | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | 0 nets over the ratio | `signoff run` |
 | antennas with the SRAMs' layouts, a driver counted from the layer that joins it | at most the LEF's ratio (200 on metal); up to 1.1 times it may stand | fails: two gates behind u_chest1.u_ram.u_lo/A_DIN[0] above 220 on Metal4; two of one flop at 201 stand (rebuilt from 6cabb19) | passes: no SRAM gate at the limit; two gates of fanout5487 stand at 200 on Metal4 | passes, the same two gates stand | passes, the same two gates stand | `make antenna-check` on final.gds |
-| static IR drop | 3% per rail | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.08% (0.99 mV), the same feed points | sign-off still running | 0.08% (0.99 mV) | `signoff run` |
-| clock slew at register pins | 150 ps at the typical corner | 121.9 ps | 105.2 ps | sign-off still running | passes (clocks check) | `signoff run` |
+| static IR drop | 3% per rail | 0.09% (1.05 mV), fed at 624 points per net (signoff/power_sources.toml) | 0.08% (0.99 mV), the same feed points | 0.08% (0.99 mV) | 0.08% (0.99 mV) | `signoff run` |
+| clock slew at register pins | 150 ps at the typical corner | 121.9 ps | 105.2 ps | 105.2 ps | 105.2 ps | `signoff run` |
 | port registers | within 500 ps of the mean clock arrival | -71 to +38 ps | -113 to +66 ps | -113 to +66 ps | -110 to +62 ps | `make clock-check` |
-| fanout on clock nets | at most 8 | passes | passes | sign-off still running | passes | `signoff run` |
+| fanout on clock nets | at most 8 | passes | passes | passes | passes | `signoff run` |
 | longest tie net to macro pins | short | 110 um (89 of 370 over 80 um, median 63 um) | 148 um with the diodes (155 of 370 over 80 um, median 73 um) | not measured | not measured | `make tie-report` on each release's final.odb |
 | longest tie net to standard cells | at most 80 um (release 1.2) | 76.7 um (none over 80 um) | 76.7 um (none over 80 um) | not measured | not measured | `make tie-report` |
 | scan chains | every flop on a chain, chains shift | 9 chains (8 of 1,640 or 1,641 flops, 1 of 101) shift exactly, both resets held high through shift, 71 tied spare flops counted apart | the same 9 chains shift exactly, spare flops apart | the same chains, flop for flop | the same chains, flop for flop | `make scan-check` on final.v |
@@ -298,18 +277,16 @@ estimates).
 
 ## Open items and weaknesses
 
-signoff/pending holds one row, a 'tool:' row on the `antenna` check of
-all three configurations. Sign-off's check runs check_antennas, which
-sees neither the metal nor the gates inside the SRAMs, and the kit's deck
-counts a driver that only a higher metal joins, so neither finds the fault
-of release 1.2. `make antenna-check` stands in on each GDS and is one of
-the own checks.
+signoff/pending is empty. Sign-off's `antenna` check runs check_antennas,
+which sees neither the metal nor the gates inside the SRAMs, and the kit's
+deck counts a driver that only a higher metal joins, so neither found the
+fault of release 1.2. `make antenna-check` measures it on each GDS and is
+one of the own checks.
 
-Not done: `signoff run --release` on any configuration of release 1.3,
-and one uninterrupted `make signoff` of the three from a clean clone. The
-layouts, views, sign-off runs and own checks of release 1.3 were run step
-by step with `make` in this repository's build folder, on 8 cores for the
-layouts and with the sign-off runs side by side.
+Not done: one uninterrupted `make signoff` of the three configurations
+from a clean clone. The layouts, views, sign-off runs and own checks of
+release 1.3 were run step by step with `make` in this repository's build
+folder, on 8 cores for the layouts.
 
 These weaknesses stand:
 
@@ -323,16 +300,19 @@ These weaknesses stand:
   names the cell that holds each gate, not its net or pin. On release 1.3
   one buffer input (fanout5487) stands at 200 against 200 on Metal4. The
   check takes about half an hour a GDS.
-These weaknesses stand:
-
 - The instance count is about 3 times the planned 32,000 at every NUM_TAPS.
-- The sign-off `rtl` check passes but is not a full proof. Of its 43,619
-  compare points, about 300 (307 on release 1.1, 305 on release 1.0;
-  u_demap.a_half_2 and others, most of them bits of the estimators' and
-  the derotator's product registers) rest on 20,000 random cycles of
-  simulation, which found no difference, rather than on a proof (ofdmrx
-  specification, Verification). Release 1.2 has 303 such points and ECO 2
-  has 305.
+- The sign-off `rtl` check passes but is not a full proof. Some compare
+  points rest on 20,000 random cycles of simulation, which found no
+  difference, rather than on a proof (ofdmrx specification,
+  Verification): 302 of 43,619 on release 1.3 (u_demap.a_half_2 and
+  others, most of them bits of the estimators' and the derotator's
+  product registers), 1,305 of 42,474 on ECO 1 and 1,300 of 42,474 on
+  ECO 2. The ECOs' runs also left to simulation the 36 registers behind
+  u_chest0.half and most of the estimators' and the combiner's product
+  registers, which the runs on release 1.3 proved. The same check of
+  ECO 1, run alone, left 305 of 43,619. The count and the compared
+  points change from run to run of one netlist, and we have not found
+  why.
 - One mutant of the current draw survives (a held buffer write that no legal
   input shows at the pins); it is listed with its reason in the verification
   section of the specification. In another draw (seed 2) of the ECO
@@ -402,8 +382,8 @@ check on the legalized global placement. After those source checks it
 applies the ECO 1 patch and runs the model check and the same sign-off groups
 on the patched copy (`make eco1-model-check eco1-function`), and then the
 same for ECO 2 (`make eco2-model-check eco2-function`). The source
-checks and the flow run side by side. From a clean clone of 764d916 with an
-empty HOME, CI took 538 s.
+checks and the flow run side by side. From a clean clone of b9d5984 with an
+empty HOME, CI took 1,135 s beside a sign-off run.
 
 | target | what it does |
 |---|---|
