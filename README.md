@@ -45,7 +45,6 @@ cores after release 1.3 had finished. Every own check of release 1.3,
 ECO 1 and ECO 2 passed on these databases: scan shift, four-state,
 Result 1, port table, latency, clock, timing model, spares and antennas
 (`make own-checks`, `make own-checks-eco1`, `make own-checks-eco2`).
-signoff/pending is empty.
 
 Synthesis keeps one flop for the two equal `half` registers of the
 estimators, named after u_chest1.half, and the `rtl` check pairs it with
